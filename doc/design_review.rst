@@ -1,0 +1,82 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was read against the
+plan later. Each row below gives the case that breaks, its severity, what
+the specification now says, and the testbench run (``+test=NAME`` of the
+top-level testbench, or the row testbench) or flow run that covers it.
+Flow runs are recorded in runs/.
+
+First review
+------------
+
+==== ======== ================================================ ================================================ ==========================
+Case Severity Failing case                                     Fix, or reason for none                          Covered by
+==== ======== ================================================ ================================================ ==========================
+O1   minor    Phasors 2^10 apart normalize to the same         The shift count goes into the magnitude key      ``drift``, ``workload``
+              mantissa and get the same weight.                (specification, Magnitude key and weight); the   (weights 0 to 3 occur);
+                                                               CORDIC gain is inside the threshold units.       model tests
+O2   minor    ``cfg_rdata`` launched from ``clk`` but budgeted ``reg_clk`` flops capture the read data on the   ``registers``;
+              on ``reg_clk``.                                  synchronized acknowledge.                        func constraints
+O3   minor    Under 3 um beside the segment SRAMs.             10 um halos, strips sized from what is left.     floorplan check
+E1   serious  ``bist_en`` rising during pass 2 switches the    ``bist_en`` aborts the packet and idles the      ``bist``
+              SRAMs mid-write.                                 units; SRAM enables are 0 from one cycle before
+                                                               to one cycle after each BIST enable change.
+E2   serious  A compute reset alone loses the row position,    ``CONTROL.enable`` resets to 0 and packet syncs  ``reset_compute``
+              so every lag reads 4 chips early.                are ignored until software enables the copy.
+E3   serious  A compute reset during an access repeats it or   The compute reset flag crosses to ``reg_clk``,   ``reset_compute``
+              acknowledges the next one with old data.         ``cfg_ack`` stays low, and only a fresh request
+                                                               rise is served.
+E4   serious  A stalled readout lets packet N+1 overwrite N.   Two result slots, packet number in the header,   ``backpressure``
+                                                               overrun bit.
+E5   serious  A packet sync during the integrity pass loses    The sync stops the pass and the header says the  ``edges``
+              segments or stops the pass unannounced.          check is incomplete.
+E6   minor    P = 0 gives a meaningless angle.                 Weight 0 gives no phase error.                   ``drift`` (empty segments)
+E7   minor    A 65th segment overwrites segment 0.             Segments after S are ignored and counted.        ``edges``
+E8   minor    A segment sync during pass 2 overwrites the      A segment runs 128 cycles; a sync inside one is  ``edges``
+              dump bank.                                       ignored and counted.
+E9   minor    Leaving test mode starts from scan state.        Both resets must be asserted across every        documented only
+                                                               ``test_mode`` change (interface, Clocks).        (a rule for the chip)
+B1   serious  The logic did not fit the south band.            Facing SRAM pairs, tracking beside the combined  placement run
+                                                               SRAMs, pipelines beside the segment SRAMs.
+B2   serious  The seam check cannot agree within 50 ps.        Views written with the 5% derates, no derate on  not run yet: the views
+                                                               the copies in the row.                           and the row check come
+                                                                                                                with the first routed
+                                                                                                                layout
+B3   serious  Sixteen multipliers put the design near 40,000   Eight multipliers serve both passes; LAGS is set synthesis run (cell
+              cells.                                           from the first synthesis.                        counts per unit)
+B4   minor    Two CORDIC iterations a cycle miss the period.   One iteration a cycle.                           placement timing run
+B5   minor    The 1P read path keeps about 0.65 ns.            Read registers right at DOUT.                    placement timing run
+B6   minor    Pins mirrored against the units.                 One west-to-east order that follows the units.   floorplan check
+B7   minor    IR split to a level with no metal.               Rails and straps meet at the seams; the macro    not run yet (grid and
+                                                               is fed at the chip's TopMetal2 crossings.        IR come with routing)
+==== ======== ================================================ ================================================ ==========================
+
+Second review
+-------------
+
+These cases were read against the plan, without a run. Each one held for
+the plan as it then stood.
+
+==== ======== ================================================ ================================================ ==========================
+Case Severity Failing case                                     Fix, or reason for none                          Covered by
+==== ======== ================================================ ================================================ ==========================
+R1   serious  A compute reset during an access either hangs    The compute side holds its reset flag until the  ``reset_compute``
+              the port (a held request is never served) or     ``reg_clk`` side echoes it; the ``reg_clk`` side
+              serves an acknowledged access twice.             lowers its request and retries only an access
+                                                               that was not acknowledged.
+R2   serious  A view written with late derates launches the    For hold across a seam, the row derates the      not built yet: the row
+              seam path 135 to 270 ps late, so hold looks      copies' delay arcs by the early-to-late ratio    check on routed views
+              better than flat timing.                         (0.95/1.05) and leaves their check arcs alone;
+                                                               the integration notes require the same.
+R3   serious  SRAM clocks taken 0.7 ns early already break     The SRAM clock offset stays within the skew      not built yet: the clock
+              the 0.6 ns skew limit.                           limit after the leaf spread; delay cells in the  tree and its skew check
+                                                               channels cover the remaining SRAM input hold.
+R4   serious  ``bist_en`` during a frame drops valid without   The offered word stays until taken, then an      ``bist``
+              a transfer and never ends the frame.             aborted frame word with ``readout_last``.
+R5   serious  A third finished packet overwrites the slot      The streaming slot is never claimed; the         ``backpressure``
+              being read out, or the choice is left open.      waiting one is replaced and the loss counted.
+R6   serious  Nothing marks the end of an STS shorter than     Register ``SEGMENTS`` (1 to 64), sampled at      ``drift`` (S = 32),
+              64 segments.                                     packet sync; segment S's update ends the STS.    ``edges``
+==== ======== ================================================ ================================================ ==========================
