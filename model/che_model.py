@@ -314,19 +314,13 @@ def combined_word(ci, cq):
 
 # Result frame
 
-def header_word(number, segments, checked, overrun=False, aborted=False):
+def header_word(number, segments, checked, overrun=False):
     word = (number & 0xFF) << 24 | (segments & 0x7F) << 16 | (checked & 0x7F) << 8
     if checked == segments:
         word |= 1 << 7
     if overrun:
         word |= 1 << 6
-    if aborted:
-        word |= 1 << 5
     return word
-
-
-def aborted_word(number):
-    return (number & 0xFF) << 24 | 1 << 5
 
 
 def frame_words(number, segments, combined, results, overrun=False):
@@ -334,3 +328,360 @@ def frame_words(number, segments, combined, results, overrun=False):
     words += [combined_word(ci, cq) for ci, cq in combined]
     words += results
     return words
+
+
+# Packet sequencer
+
+# Tracking is not modelled cycle by cycle. The model moves a packet on at the
+# schedule's nominal times, and in strict mode it refuses a sync that lands
+# where a slower or faster tracking unit could give another outcome.
+UPDATE_DONE = 114
+COLLECT_LIMIT = 100
+CUT_FIRST = 300
+
+# Register indices
+ID = 0x00
+CONTROL = 0x01
+SEGMENTS = 0x02
+THRESHOLD_A = 0x03
+THRESHOLD_B = 0x04
+LOOP = 0x05
+STATUS = 0x06
+COUNTS = 0x07
+LATENCY = 0x08
+
+ID_VALUE = 0x43484501
+WRITE_MASKS = {CONTROL: 0x31, SEGMENTS: 0x7F, THRESHOLD_A: 0xFFFFFFFF,
+               THRESHOLD_B: 0xFFFF, LOOP: 0xF0F}
+RESET_VALUES = {CONTROL: 0, SEGMENTS: 64, THRESHOLD_A: 0, THRESHOLD_B: 0, LOOP: 0x301}
+
+
+def cut_last(segments, lags=LAGS):
+    return 128 + (lags // 2 + 10) * segments
+
+
+def complete_after(segments, lags=LAGS):
+    return 200 + 128 + (lags // 2 + 40) * segments
+
+
+def integrity_cycles(segments, lags=LAGS):
+    return (lags // 2 + 25) * segments
+
+
+class UncertainTiming(Exception):
+    """A sync falls where the outcome depends on tracking's exact timing."""
+
+
+class Frame:
+    def __init__(self, words, may_be_cut):
+        self.words = words
+        self.may_be_cut = may_be_cut
+
+
+class Packet:
+    def __init__(self, number, origin, segments, thresholds, k1, k2):
+        self.number = number
+        self.origin = origin
+        self.segments = segments
+        self.thresholds = thresholds
+        self.k1 = k1
+        self.k2 = k2
+        self.state = "collect"
+        self.accepted = 0
+        self.start = None
+        self.phi = 0
+        self.omega = 0
+        self.combined = None
+        self.records = []
+        self.last_end = None
+        self.slot = None
+
+
+class Slot:
+    def __init__(self):
+        self.state = "empty"
+        self.frame = None
+        self.released = None
+        self.remaining = 0
+
+
+class Estimator:
+    """One sts_che copy, stepped once per clk cycle with its aligned inputs."""
+
+    def __init__(self, lags=LAGS, strict=True):
+        self.lags = lags
+        self.strict = strict
+        self.registers = dict(RESET_VALUES)
+        self.correlator = Correlator(lags)
+        self.cycle = 0
+        self.packet = None
+        self.next_number = 0
+        self.slots = [Slot(), Slot()]
+        self.streaming = None
+        self.overrun = False
+        self.ignored = 0
+        self.excess = 0
+        self.lost = 0
+        self.dropped = 0
+        self.frames = []
+        self.packets = []
+
+    # Registers
+
+    def write(self, index, value):
+        if index in WRITE_MASKS:
+            self.registers[index] = value & WRITE_MASKS[index]
+        elif index == COUNTS:
+            for shift in (0, 8, 16, 24):
+                if (value >> shift) & 0xFF:
+                    self._clear_count(shift)
+
+    def read(self, index):
+        """Register value as software reads it. LATENCY is not modelled (None)."""
+        if index == ID:
+            return ID_VALUE
+        if index in self.registers:
+            return self.registers[index]
+        if index == STATUS:
+            return self._status()
+        if index == COUNTS:
+            return self.counts()
+        if index == LATENCY:
+            return None
+        return 0
+
+    def _status(self):
+        packet = self.packet
+        state = packet.state if packet is not None else "idle"
+        word = self.next_number << 8
+        if state in ("collect", "integrity"):
+            word |= 1
+        if state == "integrity":
+            word |= 2
+        for index, slot in enumerate(self.slots):
+            if slot.state in ("ready", "streaming"):
+                word |= 1 << (3 + index)
+        return word
+
+    def _clear_count(self, shift):
+        name = {0: "ignored", 8: "excess", 16: "lost", 24: "dropped"}[shift]
+        setattr(self, name, 0)
+
+    def counts(self):
+        fields = (self.ignored, self.excess, self.lost, self.dropped)
+        word = 0
+        for position, value in enumerate(fields):
+            word |= min(value, 255) << (8 * position)
+        return word
+
+    def _sampled_config(self):
+        segments = self.registers[SEGMENTS]
+        if segments == 0 or segments > MAX_SEGMENTS:
+            segments = MAX_SEGMENTS
+        threshold_a = self.registers[THRESHOLD_A]
+        thresholds = (threshold_a & 0xFFFF, threshold_a >> 16, self.registers[THRESHOLD_B])
+        loop = self.registers[LOOP]
+        return segments, thresholds, loop & 0xF, (loop >> 8) & 0xF
+
+    # Cycle
+
+    def step(self, packet_sync, segment_sync, pulse, polarity,
+             sample_i, sample_q, readout_ready=1):
+        t = self.cycle
+        self._advance_packet(t)
+        self._advance_readout(t, readout_ready)
+
+        if packet_sync and self.registers[CONTROL] & 1:
+            self._packet_sync(t)
+        if segment_sync:
+            self._segment_sync(t)
+
+        packet = self.packet
+        if packet is not None and (t - packet.origin) % 2 == 0:
+            self.correlator.shift_window(slot_value(pulse, polarity))
+        if packet is not None and packet.start is not None:
+            offset = t - packet.start
+            self.correlator.accumulate(offset % 2, lanes(sample_i), lanes(sample_q))
+            if offset == SEGMENT_CYCLES - 1:
+                packet.start = None
+                self._segment_end(t, packet)
+
+        self.cycle += 1
+
+    # Packet and segment syncs
+
+    def _packet_sync(self, t):
+        old = self.packet
+        if old is not None:
+            self._check_packet_sync(t, old)
+            if old.state == "collect":
+                self.dropped += 1
+                if old.slot is not None:
+                    self.slots[old.slot] = Slot()
+            elif old.state == "integrity":
+                self._release(t, old, may_be_cut=True)
+
+        segments, thresholds, k1, k2 = self._sampled_config()
+        self.packet = Packet(self.next_number, t, segments, thresholds, k1, k2)
+        self.packets.append(self.packet)
+        self.next_number = (self.next_number + 1) & 0xFF
+        self.correlator.clear_window()
+
+    def _check_packet_sync(self, t, old):
+        if not self.strict or old.last_end is None:
+            return
+        distance = t - old.last_end
+        if old.state == "collect" and distance < COLLECT_LIMIT:
+            return
+        if old.state != "idle" and CUT_FIRST <= distance <= cut_last(old.segments, self.lags):
+            return
+        if old.state == "idle" and distance > complete_after(old.segments, self.lags):
+            return
+        raise UncertainTiming(f"packet sync at cycle {t}, {distance} cycles after "
+                              f"packet {old.number} ended its last segment")
+
+    def _segment_sync(self, t):
+        packet = self.packet
+        if packet is None or packet.state == "idle":
+            self._check_segment_sync(t, packet)
+            return
+        if packet.accepted >= packet.segments:
+            self._check_segment_sync(t, packet)
+            self.excess += 1
+        elif packet.start is not None or (t - packet.origin) % 2:
+            self.ignored += 1
+        else:
+            packet.accepted += 1
+            packet.start = t
+            self.correlator.start_segment()
+
+    def _check_segment_sync(self, t, packet):
+        if not self.strict or packet is None or packet.last_end is None:
+            return
+        distance = t - packet.last_end
+        if distance < COLLECT_LIMIT or distance > complete_after(packet.segments, self.lags):
+            return
+        raise UncertainTiming(f"segment sync at cycle {t}, {distance} cycles after "
+                              f"packet {packet.number} ended its last segment")
+
+    # Tracking
+
+    def _segment_end(self, t, packet):
+        x = self.correlator.dump()
+        if packet.combined is None:
+            c = [(0, 0)] * self.lags
+        else:
+            c = packet.combined
+        update = track_segment(x, c, packet.phi, packet.omega,
+                               packet.thresholds, packet.k1, packet.k2)
+        packet.phi = update["phi"]
+        packet.omega = update["omega"]
+        packet.combined = update["combined"]
+        packet.records.append({"x": x, "theta": update["theta"], "key": update["key"],
+                               "weight": update["weight"], "rho": update["rho"],
+                               "cos": update["cos"], "sin": update["sin"]})
+        if len(packet.records) == packet.segments:
+            packet.last_end = t
+            self._claim(packet)
+
+    def _claim(self, packet):
+        for index, slot in enumerate(self.slots):
+            if slot.state == "empty":
+                break
+        else:
+            index = next(i for i, slot in enumerate(self.slots) if slot.state == "ready")
+            self.lost += 1
+            self.overrun = True
+        slot = Slot()
+        slot.state = "filling"
+        self.slots[index] = slot
+        packet.slot = index
+
+    def _advance_packet(self, t):
+        packet = self.packet
+        if packet is None or packet.last_end is None:
+            return
+        if packet.state == "collect" and t >= packet.last_end + UPDATE_DONE:
+            packet.state = "integrity"
+        done = packet.last_end + UPDATE_DONE + integrity_cycles(packet.segments, self.lags)
+        if packet.state == "integrity" and t >= done:
+            self._release(t, packet, may_be_cut=False)
+
+    # Integrity pass and readout
+
+    def _release(self, t, packet, may_be_cut):
+        results = [integrity_word(record["x"], packet.combined, record["rho"])
+                   for record in packet.records]
+        slot = self.slots[packet.slot]
+        slot.state = "ready"
+        slot.released = t
+        slot.frame = (packet.number, packet.segments, packet.combined, results, may_be_cut)
+        packet.state = "idle"
+
+    def _advance_readout(self, t, ready):
+        if self.streaming is not None:
+            slot = self.slots[self.streaming]
+            if ready:
+                slot.remaining -= 1
+            if slot.remaining == 0:
+                self.slots[self.streaming] = Slot()
+                self.streaming = None
+        if self.streaming is None:
+            waiting = [i for i, slot in enumerate(self.slots) if slot.state == "ready"]
+            if waiting:
+                index = min(waiting, key=lambda i: self.slots[i].released)
+                slot = self.slots[index]
+                number, segments, combined, results, may_be_cut = slot.frame
+                words = frame_words(number, segments, combined, results, self.overrun)
+                self.overrun = False
+                self.frames.append(Frame(words, may_be_cut))
+                slot.state = "streaming"
+                slot.remaining = len(words)
+                self.streaming = index
+
+    def finish(self):
+        """Checks that the stimulus ran long enough for every frame to leave."""
+        packet = self.packet
+        t = self.cycle
+        if packet is not None and packet.last_end is not None and packet.state != "idle":
+            raise UncertainTiming(f"stimulus ends at cycle {t} before packet "
+                                  f"{packet.number} has finished its integrity pass")
+        if packet is not None and packet.last_end is not None and self.strict:
+            if t - packet.last_end <= complete_after(packet.segments, self.lags):
+                raise UncertainTiming(f"stimulus ends at cycle {t}, too close to "
+                                      f"packet {packet.number}")
+        if self.streaming is not None or any(s.state == "ready" for s in self.slots):
+            raise UncertainTiming(f"stimulus ends at cycle {t} with a frame still to stream")
+
+
+# Case files
+
+def read_hex_lines(path):
+    values = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("//")[0].strip()
+            if line:
+                values.append((int(line, 16), len(line)))
+    return values
+
+
+def run_files(stem, lags=LAGS, copies=1):
+    """Runs the model on <stem>.regs and <stem>.stim. Returns one Estimator a copy."""
+    estimators = [Estimator(lags) for _ in range(copies)]
+    for value, digits in read_hex_lines(stem + ".regs"):
+        if value == (1 << 4 * digits) - 1:
+            break
+        for estimator in estimators:
+            estimator.write(value >> 32, value & 0xFFFFFFFF)
+    for value, digits in read_hex_lines(stem + ".stim"):
+        if value == (1 << 4 * digits) - 1:
+            break
+        syncs = value >> (48 * copies)
+        for copy, estimator in enumerate(estimators):
+            bus = value >> (48 * copy)
+            estimator.step((syncs >> 3) & 1, (syncs >> 2) & 1, (syncs >> 1) & 1,
+                           syncs & 1, bus & 0xFFFFFF, (bus >> 24) & 0xFFFFFF)
+    for estimator in estimators:
+        estimator.finish()
+    return estimators
