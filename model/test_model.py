@@ -1,4 +1,4 @@
-"""Checks of the reference model against the specification's own statements."""
+"""Unit checks of the reference model."""
 
 import math
 import pathlib
