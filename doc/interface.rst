@@ -6,7 +6,7 @@ the chain's sample bus and the row's pulse and sync signals, and it streams
 one result frame for each packet. Software sets it up through a
 request/acknowledge register port on the reference clock. This page gives
 what is seen at the ports and registers. The arithmetic behind the results
-is in the specification (sections Arithmetic and Memories).
+is in the specification (sections Tracking, Integrity pass and Memories).
 
 Every signal is active high unless its name ends in ``_n``. Every port on
 ``clk`` is sampled and driven on the rising edge of ``clk``. Ports on
@@ -232,7 +232,7 @@ The counts are:
   arrives inside a running segment (fewer than 128 cycles after the last
   accepted one), or in a cycle at an odd distance from the packet sync;
 - excess segments: a segment sync after S segments of the packet have been
-  accepted;
+  accepted, including one during the integrity pass;
 - lost results: a finished frame replaced before it was read out;
 - dropped packets: a packet sync that arrives while segments are still being
   collected, which ends the previous packet with no result.

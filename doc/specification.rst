@@ -92,8 +92,8 @@ against the same window. Each lag updates every second cycle.
 
 A segment runs for exactly 128 cycles from the cycle of its accepted segment
 sync. The first update of each lag in the segment loads the term instead of
-adding it. Every term lies in -31 to +32, so a sum can leave the 12-bit range
-only at +2048, when all 64 terms are +32 (a sample of -32 against -1). Each
+adding it. Every term lies in -32 to +32, and the sum of 64 terms leaves the
+12-bit range only at +2048, when all 64 terms are +32 (a sample of -32 against -1). Each
 addition saturates to -2048 and +2047, so that sum is stored as +2047.
 
 In the cycle after the segment's 128th cycle the dump bank captures every
@@ -157,7 +157,8 @@ overflow.
    - else: ``x, y, z = x - (y >>> i), y + (x >>> i), z - a[i]``
 
 3. The phasor angle is ``theta = z``, and ``M = x`` (about 1.6468 times the
-   normalized magnitude, from 6,745 to 19,079).
+   normalized magnitude, from 6,745 to 19,079). Because the shifts truncate,
+   the angle is within 13 LSB of the true one over every normalized input.
 
 The constants are ``a[i] = round(65536 * atan(2^-i) / (2 * pi))``:
 
@@ -192,6 +193,12 @@ The weight is 0 for a zero phasor. Otherwise it is the number of the three
 thresholds (registers ``THRESHOLD_A`` and ``THRESHOLD_B``) that the key
 reaches (key at least the threshold), 0 to 3. The order of the thresholds
 does not matter.
+
+Note that the key grows as the combined CIR builds up over the packet. A
+first threshold set above the keys of the early segments keeps their
+weight at 0, so the loop never starts, and under drift every later segment
+stays at weight 0 too. Software places the first threshold below the key
+of the second segment.
 
 Loop
 ~~~~
@@ -228,7 +235,8 @@ standing for 1 - 2^-9:
    - else: ``x, y, z = x + (y >>> i), y - (x >>> i), z + a[i]``
 
 4. ``cos = rne(x, 6)``, ``sin = rne(y, 6)``, each clamped to -511 to 511,
-   and both negated when flip is 1.
+   and both negated when flip is 1. They lie within 0.65 LSB of
+   ``511 cos(2 pi rho / 65536)`` and ``511 sin(...)`` over every rho.
 
 ``rne(v, s)`` divides v by 2^s and rounds to nearest with ties to even.
 
@@ -315,7 +323,10 @@ state never reaches the new one.
 In collect a segment sync is accepted when no segment is running, fewer
 than S segments have been accepted, and the cycle is a slot. Otherwise it is
 ignored and counted, under excess segments when S have been accepted and
-under ignored segment syncs else. A packet sync and a segment sync in one
+under ignored segment syncs else. In integrity every segment sync counts as
+an excess segment. An accepted packet sync ends a running segment at once,
+with no capture, so that a segment sync in the same cycle starts the new
+packet's first segment. A packet sync and a segment sync in one
 cycle start the packet and its first segment.
 
 Once the update of segment S-1 has written its last word, the state moves
