@@ -1,0 +1,340 @@
+// Register file on clk behind the request/acknowledge port on reg_clk.
+// The reg_clk side runs the host handshake and crosses one request bit to
+// clk, where the access is performed on a fresh rise of that bit and answered
+// with an acknowledge and held read data. A reset flag, echoed back from
+// reg_clk, makes an access cut short by a compute reset run once more after it.
+module che_registers (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  input  logic        scan_en,
+  // register port
+  input  logic        cfg_req,
+  input  logic        cfg_write,
+  input  logic [7:0]  cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  output logic        cfg_ack,
+  output logic [31:0] cfg_rdata,
+  // configuration
+  output logic        control_enable,
+  output logic [1:0]  row_position,
+  output logic [6:0]  segments,
+  output logic [15:0] threshold1,
+  output logic [15:0] threshold2,
+  output logic [15:0] threshold3,
+  output logic [3:0]  k1,
+  output logic [3:0]  k2,
+  // status
+  input  logic        packet_active,
+  input  logic        integrity_active,
+  input  logic        bist_active,
+  input  logic [1:0]  slot_full,
+  input  logic [7:0]  next_packet,
+  // counted events
+  input  logic        ignored_segment,
+  input  logic        excess_segment,
+  input  logic        lost_result,
+  input  logic        dropped_packet,
+  input  logic        segment_done,
+  input  logic [7:0]  latency
+);
+
+  localparam logic [7:0] ADDR_ID          = 8'h00;
+  localparam logic [7:0] ADDR_CONTROL     = 8'h01;
+  localparam logic [7:0] ADDR_SEGMENTS    = 8'h02;
+  localparam logic [7:0] ADDR_THRESHOLD_A = 8'h03;
+  localparam logic [7:0] ADDR_THRESHOLD_B = 8'h04;
+  localparam logic [7:0] ADDR_LOOP        = 8'h05;
+  localparam logic [7:0] ADDR_STATUS      = 8'h06;
+  localparam logic [7:0] ADDR_COUNTS      = 8'h07;
+  localparam logic [7:0] ADDR_LATENCY     = 8'h08;
+
+  // Crossings
+  logic        request;
+  logic        echo;
+  logic        acknowledge;
+  logic        reset_flag;
+  logic [31:0] read_hold;
+  logic        ack_seen;
+  logic        reset_seen;
+  logic        request_seen;
+  logic        echo_seen;
+
+  // Both reg_clk copies start at 1 so that a reg_clk reset never shows a
+  // stale low acknowledge or a missed compute reset.
+  che_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_ack_sync (
+    .clk   (reg_clk),
+    .rst_n (reg_rst_n),
+    .d     (acknowledge),
+    .q     (ack_seen)
+  );
+
+  che_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_reset_flag_sync (
+    .clk   (reg_clk),
+    .rst_n (reg_rst_n),
+    .d     (reset_flag),
+    .q     (reset_seen)
+  );
+
+  // The request copy starts high, so a request that was already up when the
+  // compute reset ended is never taken for a new rise.
+  che_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request),
+    .q     (request_seen)
+  );
+
+  che_sync #(.WIDTH(1), .RESET_VALUE(1'b0)) u_echo_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (echo),
+    .q     (echo_seen)
+  );
+
+  // Handshake on reg_clk
+  typedef enum logic [2:0] {
+    PORT_IDLE,
+    PORT_WAIT,
+    PORT_RETRY,
+    PORT_DONE,
+    PORT_DRAIN
+  } port_state_t;
+
+  port_state_t port_state;
+
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      port_state <= PORT_DRAIN;
+      request <= 1'b0;
+      echo <= 1'b0;
+      cfg_ack <= 1'b0;
+    end else begin
+      echo <= reset_seen && !request;
+      case (port_state)
+        PORT_IDLE: begin
+          if (cfg_req && !reset_seen) begin
+            request <= 1'b1;
+            port_state <= PORT_WAIT;
+          end
+        end
+        PORT_WAIT: begin
+          if (reset_seen) begin
+            request <= 1'b0;
+            port_state <= PORT_RETRY;
+          end else if (ack_seen) begin
+            cfg_ack <= 1'b1;
+            port_state <= PORT_DONE;
+          end
+        end
+        PORT_RETRY: begin
+          if (!reset_seen && !ack_seen) begin
+            request <= 1'b1;
+            port_state <= PORT_WAIT;
+          end
+        end
+        PORT_DONE: begin
+          if (!cfg_req) begin
+            request <= 1'b0;
+            port_state <= PORT_DRAIN;
+          end
+        end
+        default: begin
+          if (!ack_seen) begin
+            cfg_ack <= 1'b0;
+            port_state <= PORT_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Read data is taken in the same edge that raises cfg_ack
+  always_ff @(posedge reg_clk) begin
+    if ((port_state == PORT_WAIT) && !reset_seen && ack_seen) begin
+      cfg_rdata <= read_hold;
+    end
+  end
+
+  // Access on clk
+  logic request_last;
+  logic serve;
+
+  assign serve = request_seen && !request_last && !reset_flag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_flag <= 1'b1;
+      request_last <= 1'b1;
+      acknowledge <= 1'b0;
+    end else begin
+      request_last <= request_seen;
+      if (echo_seen) begin
+        reset_flag <= 1'b0;
+      end
+      if (serve) begin
+        acknowledge <= 1'b1;
+      end else if (!request_seen) begin
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  // Write strobes
+  logic write_strobe;
+  logic write_control;
+  logic write_segments;
+  logic write_threshold_a;
+  logic write_threshold_b;
+  logic write_loop;
+  logic write_counts;
+  logic write_latency;
+
+  assign write_strobe = serve && cfg_write;
+  assign write_control = write_strobe && (cfg_addr == ADDR_CONTROL);
+  assign write_segments = write_strobe && (cfg_addr == ADDR_SEGMENTS);
+  assign write_threshold_a = write_strobe && (cfg_addr == ADDR_THRESHOLD_A);
+  assign write_threshold_b = write_strobe && (cfg_addr == ADDR_THRESHOLD_B);
+  assign write_loop = write_strobe && (cfg_addr == ADDR_LOOP);
+  assign write_counts = write_strobe && (cfg_addr == ADDR_COUNTS);
+  assign write_latency = write_strobe && (cfg_addr == ADDR_LATENCY);
+
+  // Configuration registers, each on its own gated clock
+  logic [4:0] config_write;
+  logic [4:0] config_clk;
+
+  assign config_write = {write_loop, write_threshold_b, write_threshold_a, write_segments, write_control};
+
+  for (genvar r = 0; r < 5; r++) begin : g_config_gate
+    che_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (config_write[r]),
+      .scan_en   (scan_en),
+      .gated_clk (config_clk[r])
+    );
+  end
+
+  always_ff @(posedge config_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      control_enable <= 1'b0;
+      row_position <= 2'd0;
+    end else begin
+      control_enable <= cfg_wdata[0];
+      row_position <= cfg_wdata[5:4];
+    end
+  end
+
+  always_ff @(posedge config_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      segments <= 7'd64;
+    end else begin
+      segments <= cfg_wdata[6:0];
+    end
+  end
+
+  always_ff @(posedge config_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold1 <= 16'd0;
+      threshold2 <= 16'd0;
+    end else begin
+      threshold1 <= cfg_wdata[15:0];
+      threshold2 <= cfg_wdata[31:16];
+    end
+  end
+
+  always_ff @(posedge config_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold3 <= 16'd0;
+    end else begin
+      threshold3 <= cfg_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge config_clk[4] or negedge rst_n) begin
+    if (!rst_n) begin
+      k1 <= 4'd1;
+      k2 <= 4'd3;
+    end else begin
+      k1 <= cfg_wdata[3:0];
+      k2 <= cfg_wdata[11:8];
+    end
+  end
+
+  // Counts, saturating, cleared field by field
+  logic [3:0][7:0] counts;
+  logic [3:0]      count_event;
+  logic [3:0]      count_clear;
+
+  assign count_event = {dropped_packet, lost_result, excess_segment, ignored_segment};
+
+  for (genvar f = 0; f < 4; f++) begin : g_count
+    assign count_clear[f] = write_counts && (cfg_wdata[8*f +: 8] != 8'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        counts[f] <= 8'd0;
+      end else if (count_clear[f]) begin
+        counts[f] <= 8'd0;
+      end else if (count_event[f] && (counts[f] != 8'hff)) begin
+        counts[f] <= counts[f] + 8'd1;
+      end
+    end
+  end
+
+  // Latency of the segment updates
+  logic [7:0] latency_longest;
+  logic [7:0] latency_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      latency_longest <= 8'd0;
+      latency_last <= 8'd0;
+    end else begin
+      if (write_latency && (cfg_wdata[7:0] != 8'd0)) begin
+        latency_longest <= 8'd0;
+      end else if (segment_done && (latency > latency_longest)) begin
+        latency_longest <= latency;
+      end
+      if (write_latency && (cfg_wdata[15:8] != 8'd0)) begin
+        latency_last <= 8'd0;
+      end else if (segment_done) begin
+        latency_last <= latency;
+      end
+    end
+  end
+
+  // Read mux
+  logic [31:0] read_value;
+
+  always_comb begin
+    case (cfg_addr)
+      ADDR_ID:          read_value = 32'h4348_4501;
+      ADDR_CONTROL:     read_value = {26'd0, row_position, 3'd0, control_enable};
+      ADDR_SEGMENTS:    read_value = {25'd0, segments};
+      ADDR_THRESHOLD_A: read_value = {threshold2, threshold1};
+      ADDR_THRESHOLD_B: read_value = {16'd0, threshold3};
+      ADDR_LOOP:        read_value = {20'd0, k2, 4'd0, k1};
+      ADDR_STATUS:      read_value = {16'd0, next_packet, 3'd0, slot_full, bist_active, integrity_active, packet_active};
+      ADDR_COUNTS:      read_value = counts;
+      ADDR_LATENCY:     read_value = {16'd0, latency_last, latency_longest};
+      default:          read_value = 32'd0;
+    endcase
+  end
+
+  // Read data stays put while the acknowledge is up, so reg_clk can take it
+  // without a synchronizer.
+  logic read_clk;
+
+  che_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (serve),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_hold <= read_value;
+  end
+
+endmodule
