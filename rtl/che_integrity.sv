@@ -105,7 +105,10 @@ module che_integrity (
     rho <= stored_rho;
   end
 
-  start_when_idle: assert property (@(posedge clk) !integrity_start || state == IDLE);
-  result_when_waiting: assert property (@(posedge clk) !result_valid || state == WAIT);
+  // The assertions are off during reset, which lint takes for a synchronous use of rst_n.
+  // verilator lint_off SYNCASYNCNET
+  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n) !integrity_start || state == IDLE);
+  result_when_waiting: assert property (@(posedge clk) disable iff (!rst_n) !result_valid || state == WAIT);
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

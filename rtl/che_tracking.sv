@@ -809,10 +809,13 @@ module che_tracking #(
   assign latency = cycle_count;
 
   // Invariants
-  start_when_idle: assert property (@(posedge clk) !(segment_start || integrity_start) || !busy);
-  issue_when_free: assert property (@(posedge clk) !(segment_start || start_pass2 || check_read_start) || !issue_valid || issue_pair == LAST_PAIR);
-  post_when_free: assert property (@(posedge clk) !accumulate_last || post_state == POST_IDLE);
-  one_segment_sram: assert property (@(posedge clk) (segment_enable & (segment_enable - 4'd1)) == 4'd0);
-  no_port_collision: assert property (@(posedge clk) !combined_read || combined_write == 2'b00 || combined_read_addr != combined_write_addr);
+  // The assertions are off during reset, which lint takes for a synchronous use of rst_n.
+  // verilator lint_off SYNCASYNCNET
+  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n) !(segment_start || integrity_start) || !busy);
+  issue_when_free: assert property (@(posedge clk) disable iff (!rst_n) !(segment_start || start_pass2 || check_read_start) || !issue_valid || issue_pair == LAST_PAIR);
+  post_when_free: assert property (@(posedge clk) disable iff (!rst_n) !accumulate_last || post_state == POST_IDLE);
+  one_segment_sram: assert property (@(posedge clk) disable iff (!rst_n) (segment_enable & (segment_enable - 4'd1)) == 4'd0);
+  no_port_collision: assert property (@(posedge clk) disable iff (!rst_n) !combined_read || combined_write == 2'b00 || combined_read_addr != combined_write_addr);
+  // verilator lint_on SYNCASYNCNET
 
 endmodule
