@@ -49,6 +49,8 @@ CASES = [
     Case("cut_pass1", 64, 4, 3, stop=(1, 20), zero_segments=(2,)),
     Case("lags48", 48, 9, 4, slot=1, zero_segments=(0, 4)),
     Case("lags56", 56, 5, 5, amplitude=300.0),
+    Case("cut_rotation", 64, 4, 6, stop=(1, 66), check_stop=115),
+    Case("cut_last_write", 64, 5, 7, slot=1, stop=(3, 109), check_stop=114),
 ]
 
 
