@@ -9,6 +9,10 @@
     "rtl/che_correlator.sv",
     "rtl/che_dump.sv",
     "rtl/che_control.sv",
+    "rtl/che_compressor.sv",
+    "rtl/che_multiplier.sv",
+    "rtl/che_cordic.sv",
+    "rtl/che_loop.sv",
     "rtl/che_tracking.sv",
     "rtl/che_integrity.sv",
     "rtl/che_readout.sv",

@@ -272,30 +272,31 @@ Cycle 0 is the cycle in which the accumulators take a segment's last sample.
 The bound is the cycle of the last write of the new combined CIR, at most
 128. The tracking unit is built for this schedule at LAGS = 64:
 
-==================================================== ====== =======
-Step                                                 Cycles Ends at
-==================================================== ====== =======
-dump                                                 1      1
-pass 1: 32 reads, SRAM and multiplier pipeline       32 + 5 38
-normalize and vectoring CORDIC, one iteration a      1 + 16 55
-cycle
-key, weight, loop                                    3      58
-rotation CORDIC and rounding                         16 + 2 76
-pass 2: 32 reads, multiply, round, saturate, write   32 + 6 114
-==================================================== ====== =======
+=================================================== ====== =======
+Step                                                Cycles Ends at
+=================================================== ====== =======
+dump                                                1      1
+pass 1: 32 reads, SRAM and multiplier pipeline      32 + 4 37
+normalize (count, then shift)                       2      39
+vectoring CORDIC, one iteration a cycle             16     55
+key, weight, phase error and loop                   2      57
+rotation CORDIC and rounding                        16 + 1 74
+pass 2: 32 reads, multiply, round, saturate, write  32 + 3 109
+=================================================== ====== =======
 
-That leaves 14 cycles against the bound, and the next segment's dump comes
-at cycle 129 at the earliest, after pass 2 has read the dump bank for the
-last time. Using the vectoring datapath for the rotation as well costs 18
-cycles against a table, and saves the table's area.
+In general the last write comes at cycle LAGS + 45. That leaves 19 cycles
+against the bound, and the next segment's dump comes at cycle 129 at the
+earliest, after pass 2 has read the dump bank for the last time. Using the
+vectoring datapath for the rotation as well costs 17 cycles against a table,
+and saves the table's area.
 
 The tracking unit keeps the latency of each update, counted from cycle 0 to
 the cycle in which the last pass-2 write is presented to the SRAM, in
 register ``LATENCY``. The testbench prints the largest value of its
 sustained run as ``FIGURE segment_update_cycles N``.
 
-The integrity pass takes about ``LAGS/2 + 25`` cycles a segment, 3,650
-cycles for 64 segments at LAGS = 64.
+The integrity pass takes exactly ``LAGS/2 + 25`` cycles a segment, 3,649
+cycles from its start to its last write for 64 segments at LAGS = 64.
 
 Packet control
 --------------
