@@ -200,7 +200,9 @@ module che_registers (
   assign write_counts = write_strobe && (cfg_addr == ADDR_COUNTS);
   assign write_latency = write_strobe && (cfg_addr == ADDR_LATENCY);
 
-  // Configuration registers, each on its own gated clock
+  // Configuration registers, each on its own gated clock. The gates also
+  // open during reset: a simulator that starts with the reset already low
+  // sees no reset edge, and these flops would otherwise keep their start value.
   logic [4:0] config_write;
   logic [4:0] config_clk;
 
@@ -209,7 +211,7 @@ module che_registers (
   for (genvar r = 0; r < 5; r++) begin : g_config_gate
     che_clock_gate u_gate (
       .clk       (clk),
-      .enable    (config_write[r]),
+      .enable    (config_write[r] || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (config_clk[r])
     );
