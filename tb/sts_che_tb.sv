@@ -1,0 +1,1399 @@
+// Self-checking top-level testbench of sts_che, one scenario per +test=NAME
+`timescale 1ns/1ps
+
+module sts_che_tb;
+
+  localparam int StimDepth = 1 << 17;
+  localparam int FrameDepth = 1 << 14;
+  localparam int FrameLimit = 1024;
+  localparam int RegDepth = 256;
+  localparam int AccessLimit = 4000;
+  localparam int LongestFrame = 1 + 64 + 64;
+  localparam real WatchdogNs = 6.0e6;
+  localparam logic [31:0] IdValue = 32'h4348_4501;
+
+  // register indices
+  localparam logic [7:0] RegId = 8'h00;
+  localparam logic [7:0] RegControl = 8'h01;
+  localparam logic [7:0] RegSegments = 8'h02;
+  localparam logic [7:0] RegThresholdA = 8'h03;
+  localparam logic [7:0] RegThresholdB = 8'h04;
+  localparam logic [7:0] RegLoop = 8'h05;
+  localparam logic [7:0] RegStatus = 8'h06;
+  localparam logic [7:0] RegCounts = 8'h07;
+  localparam logic [7:0] RegLatency = 8'h08;
+
+  // clocks
+  real clk_period = 8.012;
+  real reg_clk_period = 26.041;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // The register clock starts a third of a period late so that its edges never meet clk's at time 0.
+  initial begin
+    #(reg_clk_period / 3.0);
+    forever #(reg_clk_period / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // design ports
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+  logic [23:0] sample_i = '0;
+  logic [23:0] sample_q = '0;
+  logic west_polarity = 1'b0;
+  logic west_pulse = 1'b0;
+  logic west_segment_sync = 1'b0;
+  logic west_packet_sync = 1'b0;
+  wire east_polarity;
+  wire east_pulse;
+  wire east_segment_sync;
+  wire east_packet_sync;
+  wire [31:0] readout_data;
+  wire readout_valid;
+  wire readout_last;
+  logic readout_ready = 1'b0;
+  logic cfg_req = 1'b0;
+  logic cfg_write = 1'b0;
+  logic [7:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  wire cfg_ack;
+  wire [31:0] cfg_rdata;
+  logic bist_en = 1'b0;
+  logic [2:0] bist_select = '0;
+  logic [8:0] bist_addr = '0;
+  logic bist_men = 1'b0;
+  logic bist_wen = 1'b0;
+  logic bist_ren = 1'b0;
+  logic [63:0] bist_wdata = '0;
+  logic [63:0] bist_mask = '0;
+  wire [63:0] bist_rdata;
+
+  sts_che dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .reg_clk           (reg_clk),
+    .reg_rst_n         (reg_rst_n),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .sample_i          (sample_i),
+    .sample_q          (sample_q),
+    .west_polarity     (west_polarity),
+    .west_pulse        (west_pulse),
+    .west_segment_sync (west_segment_sync),
+    .west_packet_sync  (west_packet_sync),
+    .east_polarity     (east_polarity),
+    .east_pulse        (east_pulse),
+    .east_segment_sync (east_segment_sync),
+    .east_packet_sync  (east_packet_sync),
+    .readout_data      (readout_data),
+    .readout_valid     (readout_valid),
+    .readout_last      (readout_last),
+    .readout_ready     (readout_ready),
+    .cfg_req           (cfg_req),
+    .cfg_write         (cfg_write),
+    .cfg_addr          (cfg_addr),
+    .cfg_wdata         (cfg_wdata),
+    .cfg_ack           (cfg_ack),
+    .cfg_rdata         (cfg_rdata),
+    .bist_en           (bist_en),
+    .bist_select       (bist_select),
+    .bist_addr         (bist_addr),
+    .bist_men          (bist_men),
+    .bist_wen          (bist_wen),
+    .bist_ren          (bist_ren),
+    .bist_wdata        (bist_wdata),
+    .bist_mask         (bist_mask),
+    .bist_rdata        (bist_rdata)
+  );
+
+  // failures
+  string test_name = "workload";
+  int errors = 0;
+  int clk_cycle = 0;
+  bit armed = 1'b0;
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL %s: %s (%0.3f ns, clk cycle %0d)", test_name, message, $realtime, clk_cycle);
+    if (errors >= 12) begin
+      $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  initial begin
+    #(WatchdogNs);
+    $display("BENCH FAIL %s: watchdog at %0.0f ns", test_name, $realtime);
+    $finish;
+  end
+
+  // case files
+  logic [51:0] stim [StimDepth];
+  logic [35:0] frame_file [FrameDepth];
+  logic [39:0] regs_file [RegDepth];
+  logic [31:0] counts_file [1];
+  string case_name;
+  int stim_length = 0;
+  int regs_length = 0;
+  int frame_total = 0;
+  int frame_start [FrameLimit];
+  int frame_size [FrameLimit];
+  bit frame_cut [FrameLimit];
+  int stim_packet_syncs = 0;
+  int stim_first_packet = 0;
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string base;
+    int start;
+    bit ended;
+
+    base = {"tests/cases/", name};
+    case_name = name;
+    if (!file_exists({base, ".stim"}) || !file_exists({base, ".regs"}) ||
+        !file_exists({base, ".frames"}) || !file_exists({base, ".counts"})) begin
+      fail($sformatf("case %s is missing one of its .stim, .regs, .frames and .counts files", name));
+      $display("BENCH FAIL %s: cannot run without the case files", test_name);
+      $finish;
+    end
+
+    // stimulus
+    foreach (stim[i])
+      stim[i] = '0;
+    $readmemh({base, ".stim"}, stim);
+    stim_length = -1;
+    stim_packet_syncs = 0;
+    stim_first_packet = -1;
+    for (int i = 0; i < StimDepth; i++) begin
+      if (stim[i] == {52{1'b1}}) begin
+        stim_length = i;
+        break;
+      end
+      if (stim[i][51]) begin
+        stim_packet_syncs++;
+        if (stim_first_packet < 0)
+          stim_first_packet = i;
+      end
+    end
+    if (stim_length < 0 || stim_first_packet < 0)
+      fail($sformatf("%s.stim has no end marker or no packet sync", name));
+
+    // register writes
+    foreach (regs_file[i])
+      regs_file[i] = '1;
+    $readmemh({base, ".regs"}, regs_file);
+    regs_length = -1;
+    for (int i = 0; i < RegDepth; i++)
+      if (regs_file[i] == {40{1'b1}}) begin
+        regs_length = i;
+        break;
+      end
+    if (regs_length < 0)
+      fail($sformatf("%s.regs has no end marker", name));
+
+    // expected frames
+    foreach (frame_file[i])
+      frame_file[i] = '0;
+    $readmemh({base, ".frames"}, frame_file);
+    frame_total = 0;
+    start = 0;
+    ended = 1'b0;
+    for (int i = 0; i < FrameDepth; i++) begin
+      if (frame_file[i] == {36{1'b1}}) begin
+        ended = (start == i);
+        break;
+      end
+      if (i == start)
+        frame_cut[frame_total] = 1'b0;
+      if (frame_file[i][33])
+        frame_cut[frame_total] = 1'b1;
+      if (frame_file[i][32]) begin
+        frame_start[frame_total] = start;
+        frame_size[frame_total] = i - start + 1;
+        frame_total++;
+        start = i + 1;
+      end
+    end
+    if (!ended)
+      fail($sformatf("%s.frames has no end marker after a last word", name));
+
+    // counts
+    counts_file[0] = '0;
+    $readmemh({base, ".counts"}, counts_file);
+
+    $display("case %s: %0d cycles, %0d packet syncs, %0d register writes, %0d frames",
+             name, stim_length, stim_packet_syncs, regs_length, frame_total);
+  endtask
+
+  // last value that the case's register writes leave in an RW register, as it reads back
+  function automatic logic [31:0] case_register(input logic [7:0] index);
+    logic [31:0] value;
+    case (index)
+      RegControl: value = 32'h0;
+      RegSegments: value = 32'd64;
+      RegLoop: value = 32'h0000_0301;
+      default: value = 32'h0;
+    endcase
+    for (int i = 0; i < regs_length; i++)
+      if (regs_file[i][39:32] == index)
+        value = regs_file[i][31:0];
+    return value & read_mask(index);
+  endfunction
+
+  function automatic logic [31:0] read_mask(input logic [7:0] index);
+    case (index)
+      RegControl: return 32'h0000_0031;
+      RegSegments: return 32'h0000_007F;
+      RegThresholdA: return 32'hFFFF_FFFF;
+      RegThresholdB: return 32'h0000_FFFF;
+      RegLoop: return 32'h0000_0F0F;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // stimulus driver
+  int stim_line = -1;
+  bit stim_busy = 1'b0;
+
+  task automatic drive_quiet();
+    {west_packet_sync, west_segment_sync, west_pulse, west_polarity} = 4'b0000;
+    sample_i = '0;
+    sample_q = '0;
+  endtask
+
+  task automatic play_stim();
+    stim_busy = 1'b1;
+    for (int t = 0; t < stim_length; t++) begin
+      @(negedge clk);
+      {west_packet_sync, west_segment_sync, west_pulse, west_polarity} = stim[t][51:48];
+      sample_q = stim[t][47:24];
+      sample_i = stim[t][23:0];
+      stim_line = t;
+    end
+    @(negedge clk);
+    drive_quiet();
+    stim_line = stim_length;
+    stim_busy = 1'b0;
+  endtask
+
+  task automatic wait_stim_line(input int line);
+    if (line >= stim_length)
+      fail($sformatf("case %s is too short for this test (line %0d of %0d)", case_name, line, stim_length));
+    wait (stim_line >= line || !stim_busy);
+  endtask
+
+  // expected frames
+  typedef enum logic [1:0] {
+    ExpectFile,
+    ExpectHeader,
+    ExpectZero,
+    ExpectAbort
+  } expect_kind_t;
+
+  typedef struct packed {
+    expect_kind_t kind;
+    int index;
+    logic [7:0] packet;
+    logic [31:0] header;
+    int length;
+  } frame_expect_t;
+
+  frame_expect_t expected_frames [$];
+  bit lossy = 1'b0;
+  bit forbid_valid = 1'b0;
+  int frames_checked = 0;
+  int frames_lost = 0;
+  int partial_frames = 0;
+  int partial_words = 0;
+  int words_taken = 0;
+  logic [31:0] rx_frame [$];
+
+  function automatic logic [31:0] file_header(input int index, input logic [7:0] packet);
+    return {packet, frame_file[frame_start[index]][23:0]};
+  endfunction
+
+  function automatic void expect_case_frames(input int packet_offset);
+    frame_expect_t entry;
+    for (int f = 0; f < frame_total; f++) begin
+      entry.kind = ExpectFile;
+      entry.index = f;
+      entry.packet = frame_file[frame_start[f]][31:24] + 8'(packet_offset);
+      entry.header = '0;
+      entry.length = frame_size[f];
+      expected_frames.push_back(entry);
+    end
+  endfunction
+
+  function automatic void expect_header_only(input logic [31:0] header, input int length, input bit zero_payload);
+    frame_expect_t entry;
+    entry.kind = zero_payload ? ExpectZero : ExpectHeader;
+    entry.index = 0;
+    entry.packet = header[31:24];
+    entry.header = header;
+    entry.length = length;
+    expected_frames.push_back(entry);
+  endfunction
+
+  function automatic void check_frame(input frame_expect_t entry, input bit overrun);
+    int size;
+    int base;
+    int full;
+    int lags;
+    int count;
+    logic [31:0] got;
+    logic [31:0] want;
+    string what;
+
+    size = rx_frame.size();
+    got = rx_frame[0];
+    what = $sformatf("frame of packet %0d (%s)", entry.packet, case_name);
+
+    case (entry.kind)
+      ExpectAbort: begin
+        base = frame_start[entry.index];
+        if (rx_frame[size - 1] !== {entry.packet, 24'h00_0020})
+          fail($sformatf("%s: last word %08h, expected the aborted frame word %08h",
+                         what, rx_frame[size - 1], {entry.packet, 24'h00_0020}));
+        if (entry.length >= 0 && size - 1 != entry.length)
+          fail($sformatf("%s: %0d words before the aborted frame word, expected %0d", what, size - 1, entry.length));
+        for (int w = 0; w < size - 1 && w < frame_size[entry.index]; w++) begin
+          want = (w == 0) ? file_header(entry.index, entry.packet) : frame_file[base + w][31:0];
+          if (rx_frame[w] !== want) begin
+            fail($sformatf("%s: word %0d is %08h, expected %08h", what, w, rx_frame[w], want));
+            break;
+          end
+        end
+      end
+
+      ExpectHeader, ExpectZero: begin
+        want = entry.header;
+        if (lossy)
+          want[6] = overrun;
+        if (got !== want)
+          fail($sformatf("%s: header %08h, expected %08h", what, got, want));
+        if (size != entry.length)
+          fail($sformatf("%s: %0d words, expected %0d", what, size, entry.length));
+        if (entry.kind == ExpectZero)
+          for (int w = 1; w < size; w++)
+            if (rx_frame[w] !== 32'h0) begin
+              fail($sformatf("%s: word %0d is %08h, expected 0", what, w, rx_frame[w]));
+              break;
+            end
+      end
+
+      default: begin
+        base = frame_start[entry.index];
+        full = frame_size[entry.index];
+        want = file_header(entry.index, entry.packet);
+        if (lossy)
+          want[6] = overrun;
+        lags = full - 1 - int'(want[14:8]);
+
+        // A frame stopped by a packet sync is accepted with its first N segment words.
+        if (got === want)
+          count = full;
+        else if (frame_cut[entry.index] && !got[7] && got[14:8] < want[22:16] &&
+                 got[31:15] == want[31:15] && got[6:0] == want[6:0])
+          count = 1 + lags + int'(got[14:8]);
+        else begin
+          fail($sformatf("%s: header %08h, expected %08h%s", what, got, want,
+                         frame_cut[entry.index] ? " or a cut header" : ""));
+          return;
+        end
+
+        if (size != count) begin
+          fail($sformatf("%s: %0d words, expected %0d", what, size, count));
+          return;
+        end
+        for (int w = 1; w < count; w++)
+          if (rx_frame[w] !== frame_file[base + w][31:0]) begin
+            fail($sformatf("%s: word %0d is %08h, expected %08h", what, w, rx_frame[w], frame_file[base + w][31:0]));
+            break;
+          end
+      end
+    endcase
+  endfunction
+
+  function automatic void take_frame();
+    frame_expect_t entry;
+    int skipped;
+    logic [7:0] packet;
+
+    packet = rx_frame[0][31:24];
+    skipped = 0;
+    if (expected_frames.size() == 0) begin
+      fail($sformatf("unexpected frame: header %08h, %0d words", rx_frame[0], rx_frame.size()));
+      return;
+    end
+
+    // Lost frames are the expected ones that the received packet number skips.
+    if (lossy)
+      while (expected_frames.size() != 0 && expected_frames[0].packet != packet) begin
+        void'(expected_frames.pop_front());
+        skipped++;
+      end
+    if (expected_frames.size() == 0) begin
+      fail($sformatf("frame of packet %0d was not expected here: header %08h", packet, rx_frame[0]));
+      return;
+    end
+
+    entry = expected_frames.pop_front();
+    frames_lost += skipped;
+    $display("frame of packet %0d: %0d words, header %08h, %0d lost before it",
+             packet, rx_frame.size(), rx_frame[0], skipped);
+    check_frame(entry, skipped != 0);
+    frames_checked++;
+  endfunction
+
+  // readout receiver
+  always @(posedge clk) begin
+    clk_cycle <= clk_cycle + 1;
+    if (armed && rst_n) begin
+      if (forbid_valid && readout_valid)
+        fail($sformatf("readout_valid with word %08h where no word may be offered", readout_data));
+      if (readout_valid && readout_ready) begin
+        rx_frame.push_back(readout_data);
+        words_taken++;
+        if (readout_last) begin
+          take_frame();
+          rx_frame.delete();
+        end else if (rx_frame.size() > LongestFrame) begin
+          fail("frame runs past the longest frame without readout_last");
+          rx_frame.delete();
+        end
+      end
+    end
+  end
+
+  // A compute reset ends a frame without readout_last.
+  always @(negedge rst_n)
+    if (rx_frame.size() != 0) begin
+      partial_frames++;
+      partial_words = rx_frame.size();
+      rx_frame.delete();
+    end
+
+  task automatic wait_frames(input int limit);
+    int waited;
+    waited = 0;
+    while (expected_frames.size() != 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d expected frames of %s never arrived", expected_frames.size(), case_name));
+        expected_frames.delete();
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_quiet(input int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      if (readout_valid)
+        fail($sformatf("unexpected readout word %08h", readout_data));
+    end
+  endtask
+
+  // readout_ready patterns
+  typedef enum int {
+    ReadyHigh,
+    ReadyLow,
+    ReadyRandom,
+    ReadyStretches
+  } ready_mode_t;
+
+  ready_mode_t ready_mode = ReadyHigh;
+  int ready_stop_at = -1;
+  int stretch_left = 0;
+  int stretch_kind = 0;
+
+  always @(negedge clk) begin
+    case (ready_mode)
+      ReadyHigh: readout_ready = 1'b1;
+      ReadyLow: readout_ready = 1'b0;
+      ReadyRandom: readout_ready = 1'($urandom_range(1, 0));
+      default: begin
+        if (stretch_left == 0) begin
+          stretch_kind = $urandom_range(2, 0);
+          stretch_left = (stretch_kind == 0) ? $urandom_range(900, 150) : $urandom_range(240, 20);
+        end
+        stretch_left--;
+        case (stretch_kind)
+          0: readout_ready = 1'b0;
+          1: readout_ready = 1'b1;
+          default: readout_ready = 1'($urandom_range(1, 0));
+        endcase
+      end
+    endcase
+    if (ready_stop_at >= 0 && words_taken >= ready_stop_at)
+      readout_ready = 1'b0;
+  end
+
+  // pass-through: east_ is west_ registered once, in and out of reset
+  logic [3:0] west_sampled = '0;
+
+  always @(posedge clk)
+    west_sampled <= {west_packet_sync, west_segment_sync, west_pulse, west_polarity};
+
+  always @(negedge clk)
+    if (clk_cycle > 2 && {east_packet_sync, east_segment_sync, east_pulse, east_polarity} !== west_sampled)
+      fail($sformatf("east_ pins %b, expected west_ of the cycle before, %b",
+                     {east_packet_sync, east_segment_sync, east_pulse, east_polarity}, west_sampled));
+
+  // readout protocol
+  assert property (@(posedge clk) disable iff (!armed || !rst_n)
+                   readout_valid && !readout_ready |=> readout_valid && $stable(readout_data) && $stable(readout_last))
+    else fail("offered readout word changed or was withdrawn before it moved");
+
+  assert property (@(posedge clk) disable iff (!armed)
+                   !rst_n || !$past(rst_n) |-> !readout_valid)
+    else fail("readout_valid during the compute reset or in the cycle after it");
+
+  // register port handshake
+  assert property (@(posedge reg_clk) disable iff (!armed || !reg_rst_n)
+                   $rose(cfg_ack) |-> $past(cfg_req))
+    else fail("cfg_ack rose without a request");
+
+  assert property (@(posedge reg_clk) disable iff (!armed || !reg_rst_n)
+                   $fell(cfg_ack) |-> !$past(cfg_req))
+    else fail("cfg_ack fell while the request was still up");
+
+  assert property (@(posedge reg_clk) disable iff (!armed)
+                   !reg_rst_n |-> !cfg_ack)
+    else fail("cfg_ack high during the register port reset");
+
+  assert property (@(posedge reg_clk) disable iff (!armed || !reg_rst_n)
+                   cfg_ack && $past(cfg_ack) && !cfg_write |-> $stable(cfg_rdata))
+    else fail("cfg_rdata changed while cfg_ack was high");
+
+  // register port host
+  bit access_busy = 1'b0;
+  bit access_abandoned = 1'b0;
+
+  // The host is reset with the register port, so it drops its request at once.
+  always @(negedge reg_rst_n)
+    cfg_req = 1'b0;
+
+  task automatic reg_access(input bit write, input logic [7:0] index, input logic [31:0] data,
+                            input bit at_once, output logic [31:0] read_data);
+    int guard;
+
+    access_busy = 1'b1;
+    access_abandoned = 1'b0;
+    read_data = '0;
+
+    // four-phase: a new request only after cfg_ack has been seen low
+    if (!at_once) begin
+      guard = 0;
+      do begin
+        @(negedge reg_clk);
+        guard++;
+        if (guard > AccessLimit) begin
+          fail("cfg_ack never fell before a new access");
+          access_busy = 1'b0;
+          return;
+        end
+      end while (cfg_ack !== 1'b0 || !reg_rst_n);
+    end
+    cfg_write = write;
+    cfg_addr = index;
+    cfg_wdata = data;
+    cfg_req = 1'b1;
+
+    guard = 0;
+    do begin
+      @(negedge reg_clk);
+      guard++;
+      if (!reg_rst_n) begin
+        access_abandoned = 1'b1;
+        access_busy = 1'b0;
+        return;
+      end
+      if (guard > AccessLimit) begin
+        fail($sformatf("no cfg_ack for the %s of register %02h", write ? "write" : "read", index));
+        cfg_req = 1'b0;
+        access_busy = 1'b0;
+        return;
+      end
+    end while (cfg_ack !== 1'b1);
+    read_data = cfg_rdata;
+    cfg_req = 1'b0;
+
+    guard = 0;
+    do begin
+      @(negedge reg_clk);
+      guard++;
+      if (!reg_rst_n) begin
+        access_abandoned = 1'b1;
+        access_busy = 1'b0;
+        return;
+      end
+      if (guard > AccessLimit) begin
+        fail("cfg_ack never fell after the request did");
+        access_busy = 1'b0;
+        return;
+      end
+    end while (cfg_ack !== 1'b0);
+    access_busy = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [7:0] index, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, index, data, 1'b0, unused);
+  endtask
+
+  task automatic reg_read(input logic [7:0] index, output logic [31:0] data);
+    reg_access(1'b0, index, 32'h0, 1'b0, data);
+  endtask
+
+  task automatic reg_expect(input logic [7:0] index, input logic [31:0] want, input string what);
+    logic [31:0] got;
+    reg_read(index, got);
+    if (got !== want)
+      fail($sformatf("%s: register %02h reads %08h, expected %08h", what, index, got, want));
+  endtask
+
+  task automatic apply_regs();
+    for (int i = 0; i < regs_length; i++)
+      reg_write(regs_file[i][39:32], regs_file[i][31:0]);
+  endtask
+
+  task automatic check_counts(input logic [31:0] lost, input string what);
+    reg_expect(RegCounts, counts_file[0] + (lost << 16), what);
+  endtask
+
+  task automatic check_packet_number(input int packets, input string what);
+    logic [31:0] status;
+    reg_read(RegStatus, status);
+    if (status[15:8] !== 8'(packets))
+      fail($sformatf("%s: STATUS next packet number %0d, expected %0d", what, status[15:8], packets));
+  endtask
+
+  task automatic wait_idle(input string what);
+    logic [31:0] status;
+    for (int i = 0; i < 400; i++) begin
+      reg_read(RegStatus, status);
+      if (status[1:0] == 2'b00)
+        return;
+      repeat (64) @(negedge clk);
+    end
+    fail($sformatf("%s: the packet and its integrity pass never finished", what));
+  endtask
+
+  // Compute reset that ends on a reg_clk falling edge, so that the caller can start an access in
+  // the first reg_clk cycle after it. cfg_ack is checked on every clk edge meanwhile.
+  task automatic compute_reset(input real low_ns);
+    realtime start;
+    rst_n = 1'b0;
+    start = $realtime;
+    while ($realtime - start < low_ns) begin
+      @(negedge clk);
+      if (cfg_ack !== 1'b0)
+        fail("cfg_ack high during the compute reset");
+    end
+    @(negedge reg_clk);
+    if (cfg_ack !== 1'b0)
+      fail("cfg_ack high during the compute reset");
+    rst_n = 1'b1;
+  endtask
+
+  task automatic start_bench();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    drive_quiet();
+    repeat (3) @(negedge clk);
+    armed = 1'b1;
+    repeat (6) @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    repeat (4) @(negedge reg_clk);
+  endtask
+
+  // Plays a whole case with readout_ready high and checks every frame, COUNTS and the packet number.
+  task automatic run_case(input string name, input int frame_wait);
+    if (case_name != name)
+      load_case(name);
+    apply_regs();
+    lossy = 1'b0;
+    ready_mode = ReadyHigh;
+    expect_case_frames(0);
+    play_stim();
+    wait_frames(frame_wait);
+    expect_quiet(300);
+    check_counts(0, $sformatf("COUNTS after %s", name));
+    check_packet_number(stim_packet_syncs, name);
+  endtask
+
+  // workload
+  task automatic test_workload();
+    logic [31:0] value;
+    int last_segment;
+    int shortest;
+    int longest;
+    int segments;
+
+    load_case("workload");
+
+    // The run only proves throughput if segments follow each other without a gap.
+    shortest = 1 << 30;
+    longest = 0;
+    segments = 0;
+    last_segment = -1;
+    for (int t = 0; t < stim_length; t++) begin
+      if (stim[t][51])
+        last_segment = -1;
+      if (stim[t][50]) begin
+        if (last_segment >= 0) begin
+          shortest = (t - last_segment < shortest) ? t - last_segment : shortest;
+          longest = (t - last_segment > longest) ? t - last_segment : longest;
+        end
+        last_segment = t;
+        segments++;
+      end
+    end
+    $display("workload: %0d segment syncs, %0d to %0d cycles apart within a packet", segments, shortest, longest);
+    if (shortest != 128 || longest != 128)
+      fail("workload segments are not back to back at 128 cycles, so throughput is not exercised");
+    for (int f = 0; f < frame_total; f++)
+      if (frame_file[frame_start[f]][14:7] != {7'd64, 1'b1})
+        fail($sformatf("workload frame %0d is not a complete frame of 64 segments", f));
+
+    run_case("workload", 40000);
+
+    // no segment sync ignored, no packet dropped
+    reg_read(RegCounts, value);
+    if (value[7:0] != 0 || value[31:24] != 0)
+      fail($sformatf("workload ignored segment syncs or dropped packets: COUNTS %08h", value));
+
+    reg_read(RegLatency, value);
+    if (value[7:0] == 0 || value[15:8] > value[7:0])
+      fail($sformatf("LATENCY %08h: longest update 0 or shorter than the last one", value));
+    $display("FIGURE segment_update_cycles %0d", value[7:0]);
+  endtask
+
+  // edges
+  task automatic test_edges();
+    run_case("edges", 40000);
+  endtask
+
+  // drift
+  task automatic test_drift();
+    load_case("drift");
+    for (int f = 0; f < frame_total; f++)
+      if (frame_file[frame_start[f]][22:16] != 7'd32)
+        fail($sformatf("drift frame %0d does not carry S = 32", f));
+    run_case("drift", 40000);
+  endtask
+
+  // compute reset alone
+  task automatic test_reset_compute();
+    logic [31:0] value;
+    logic [31:0] threshold;
+
+    load_case("drift");
+    threshold = case_register(RegThresholdA);
+    apply_regs();
+    expect_case_frames(0);
+
+    // during a packet, with a pulse shorter than a reg_clk cycle
+    fork
+      play_stim();
+    join_none
+    wait_stim_line(stim_first_packet + 5 * 128);
+    @(negedge reg_clk);
+    #(reg_clk_period - 18.0);
+    expected_frames.delete();
+    compute_reset(0.0);
+    reg_access(1'b0, RegControl, 32'h0, 1'b1, value);
+    if (value !== 32'h0)
+      fail($sformatf("CONTROL reads %08h in the first access after the compute reset, expected 0", value));
+    reg_expect(RegSegments, 32'd64, "SEGMENTS after the compute reset");
+    reg_expect(RegStatus, 32'h0, "STATUS after the compute reset");
+    wait (!stim_busy);
+    expect_quiet(200);
+
+    // Packet syncs are ignored until enable is written. Two compute resets land on accesses
+    // whose cfg_ack has not risen: a write, which must be performed after the reset, and a read,
+    // which must return the value after the reset.
+    fork
+      play_stim();
+    join_none
+    wait_stim_line(stim_first_packet + 3 * 128);
+    reg_expect(RegStatus, 32'h0, "STATUS while packet syncs arrive with enable at 0");
+
+    fork
+      begin
+        wait (cfg_req === 1'b1);
+        @(posedge reg_clk);
+        #2.0;
+        compute_reset(20 * clk_period);
+      end
+    join_none
+    reg_write(RegThresholdA, threshold);
+    reg_expect(RegThresholdA, threshold, "write retried after a compute reset");
+
+    reg_write(RegSegments, 32'd7);
+    reg_expect(RegSegments, 32'd7, "SEGMENTS before the second reset");
+    fork
+      begin
+        wait (cfg_req === 1'b1);
+        @(posedge reg_clk);
+        #2.0;
+        compute_reset(12 * clk_period);
+      end
+    join_none
+    reg_read(RegSegments, value);
+    if (value !== 32'd64)
+      fail($sformatf("read across a compute reset returned %08h, expected the reset value 64", value));
+    reg_expect(RegControl, 32'h0, "CONTROL after the compute reset");
+    wait (!stim_busy);
+    reg_expect(RegStatus, 32'h0, "STATUS after a packet with enable at 0");
+    expect_quiet(200);
+
+    // while a frame is being read out
+    apply_regs();
+    expect_case_frames(0);
+    ready_mode = ReadyRandom;
+    fork
+      play_stim();
+    join_none
+    begin
+      int waited;
+      waited = 0;
+      while (rx_frame.size() < 30 && waited < 40000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (rx_frame.size() < 30)
+        fail("the drift frame never started");
+    end
+    expected_frames.delete();
+    partial_frames = 0;
+    compute_reset(10 * clk_period);
+    reg_access(1'b0, RegStatus, 32'h0, 1'b1, value);
+    if (value !== 32'h0)
+      fail($sformatf("STATUS reads %08h in the first access after the compute reset, expected 0", value));
+    if (partial_frames != 1)
+      fail("the compute reset did not end the frame in progress");
+    ready_mode = ReadyHigh;
+    reg_expect(RegControl, 32'h0, "CONTROL after the compute reset");
+    wait (!stim_busy);
+    expect_quiet(200);
+
+    // a new packet after enabling again
+    reg_write(RegCounts, 32'hFFFF_FFFF);
+    apply_regs();
+    expect_case_frames(0);
+    play_stim();
+    wait_frames(20000);
+    expect_quiet(200);
+    check_counts(0, "COUNTS after the compute resets");
+    check_packet_number(1, "after the compute resets");
+  endtask
+
+  // register port reset alone
+  task automatic test_reset_register();
+    logic [31:0] value;
+    logic [31:0] scratch;
+
+    load_case("drift");
+    apply_regs();
+    expect_case_frames(0);
+    fork
+      play_stim();
+    join_none
+
+    // in the middle of a read, before cfg_ack
+    wait_stim_line(stim_first_packet + 4 * 128);
+    fork
+      reg_access(1'b0, RegThresholdA, 32'h0, 1'b0, scratch);
+    join_none
+    wait (cfg_req === 1'b1);
+    @(posedge reg_clk);
+    @(posedge reg_clk);
+    #2.0;
+    reg_rst_n = 1'b0;
+    repeat (3) @(negedge reg_clk);
+    wait (!access_busy);
+    if (!access_abandoned)
+      fail("the access did not see the register port reset");
+    reg_rst_n = 1'b1;
+    reg_access(1'b0, RegId, 32'h0, 1'b1, value);
+    if (value !== IdValue)
+      fail($sformatf("ID reads %08h in the first access after the register port reset", value));
+    reg_expect(RegThresholdA, case_register(RegThresholdA), "THRESHOLD_A after the register port reset");
+
+    // with cfg_ack high, before the request falls
+    wait_stim_line(stim_first_packet + 10 * 128);
+    fork
+      reg_access(1'b1, RegThresholdB, case_register(RegThresholdB), 1'b0, scratch);
+    join_none
+    wait (cfg_ack === 1'b1);
+    #2.0;
+    reg_rst_n = 1'b0;
+    repeat (2) @(negedge reg_clk);
+    wait (!access_busy);
+    reg_rst_n = 1'b1;
+    reg_access(1'b0, RegSegments, 32'h0, 1'b1, value);
+    if (value !== case_register(RegSegments))
+      fail($sformatf("SEGMENTS reads %08h in the first access after the register port reset", value));
+
+    // after the request fell, while cfg_ack is still high
+    wait_stim_line(stim_first_packet + 16 * 128);
+    @(negedge reg_clk);
+    cfg_write = 1'b0;
+    cfg_addr = RegLoop;
+    cfg_req = 1'b1;
+    wait (cfg_ack === 1'b1);
+    @(negedge reg_clk);
+    cfg_req = 1'b0;
+    @(posedge reg_clk);
+    #2.0;
+    if (cfg_ack !== 1'b1)
+      fail("cfg_ack fell in the same cycle as the request");
+    reg_rst_n = 1'b0;
+    repeat (4) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    reg_access(1'b0, RegLoop, 32'h0, 1'b1, value);
+    if (value !== case_register(RegLoop))
+      fail($sformatf("LOOP reads %08h in the first access after the register port reset", value));
+
+    // with no access
+    wait_stim_line(stim_first_packet + 24 * 128);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (2) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    reg_access(1'b0, RegControl, 32'h0, 1'b1, value);
+    if (value !== case_register(RegControl))
+      fail($sformatf("CONTROL reads %08h in the first access after the register port reset", value));
+
+    // the packet carries on untouched
+    for (logic [7:0] index = RegControl; index <= RegLoop; index++)
+      reg_expect(index, case_register(index), "configuration after the register port resets");
+    wait (!stim_busy);
+    wait_frames(20000);
+    expect_quiet(200);
+    check_counts(0, "COUNTS after the register port resets");
+    check_packet_number(1, "after the register port resets");
+  endtask
+
+  // short synthetic packets of zero samples, S = 2, that raise every count but lost results
+  task automatic play_count_traffic();
+    for (int c = 0; c < 1400; c++) begin
+      @(negedge clk);
+      drive_quiet();
+      west_packet_sync = (c == 0) || (c == 300);
+      west_segment_sync = (c == 0) || (c == 64) || (c == 131) || (c == 132) || (c == 260) ||
+                          (c == 300) || (c == 428) || (c == 556);
+    end
+    @(negedge clk);
+    drive_quiet();
+  endtask
+
+  // registers
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+    logic [31:0] reset_values [9] = '{IdValue, 32'h0, 32'd64, 32'h0, 32'h0, 32'h0000_0301, 32'h0, 32'h0, 32'h0};
+
+    // reset values
+    for (int index = 0; index <= 8; index++)
+      reg_expect(8'(index), reset_values[index], "reset value");
+
+    // read and write
+    for (int index = 1; index <= 5; index++) begin
+      foreach (patterns[p]) begin
+        reg_write(8'(index), patterns[p]);
+        reg_expect(8'(index), patterns[p] & read_mask(8'(index)), "read back");
+      end
+      reg_write(8'(index), reset_values[index]);
+    end
+    reg_write(RegId, 32'hFFFF_FFFF);
+    reg_expect(RegId, IdValue, "ID after a write");
+    reg_write(RegStatus, 32'hFFFF_FFFF);
+    reg_expect(RegStatus, 32'h0, "STATUS after a write");
+    reg_write(RegCounts, 32'hFFFF_FFFF);
+    reg_write(RegLatency, 32'hFFFF_FFFF);
+
+    // unmapped indices read 0 and take no write
+    for (int index = 9; index <= 255; index++)
+      reg_write(8'(index), 32'hFFFF_FFFF);
+    for (int index = 9; index <= 255; index++)
+      reg_expect(8'(index), 32'h0, "unmapped index");
+    for (int index = 0; index <= 8; index++)
+      reg_expect(8'(index), reset_values[index], "after writes to unmapped indices");
+
+    // counts and latency from short packets of zero samples
+    reg_write(RegSegments, 32'd2);
+    reg_write(RegControl, 32'h1);
+    expect_header_only({8'd1, 1'b0, 7'd2, 1'b0, 7'd2, 8'h80}, 67, 1'b1);
+    play_count_traffic();
+    wait_frames(3000);
+    reg_expect(RegCounts, 32'h0100_0202, "COUNTS after the short packets");
+    check_packet_number(2, "after the short packets");
+    reg_read(RegLatency, value);
+    if (value[7:0] == 0 || value[15:8] == 0 || value[15:8] > value[7:0] || value[31:16] != 0)
+      fail($sformatf("LATENCY %08h after the short packets", value));
+
+    // RW1C: a field is cleared when its write bits are not all 0
+    reg_write(RegCounts, 32'h0000_0000);
+    reg_expect(RegCounts, 32'h0100_0202, "COUNTS after writing 0");
+    reg_write(RegCounts, 32'h0000_0100);
+    reg_expect(RegCounts, 32'h0100_0002, "COUNTS after clearing excess segments");
+    reg_write(RegCounts, 32'h8000_0000);
+    reg_expect(RegCounts, 32'h0000_0002, "COUNTS after clearing dropped packets");
+    reg_write(RegCounts, 32'h0001_0040);
+    reg_expect(RegCounts, 32'h0000_0000, "COUNTS after clearing ignored segment syncs");
+    reg_write(RegLatency, 32'h0000_8000);
+    reg_expect(RegLatency, {24'h0, value[7:0]}, "LATENCY after clearing the last update");
+    reg_write(RegLatency, 32'h0000_0001);
+    reg_expect(RegLatency, 32'h0, "LATENCY after clearing the longest update");
+
+    // Writes during a packet wait for the next packet sync. The garbage written here would
+    // change every result word if it acted at once.
+    load_case("drift");
+    apply_regs();
+    expect_case_frames(2);
+    fork
+      play_stim();
+    join_none
+    wait_stim_line(stim_first_packet + 10 * 128);
+    reg_write(RegThresholdA, 32'hFFFF_FFFF);
+    reg_write(RegThresholdB, 32'h0000_FFFF);
+    reg_write(RegLoop, 32'h0000_0F0F);
+    reg_write(RegSegments, 32'd8);
+    reg_write(RegControl, 32'h0);
+    wait (!stim_busy);
+    wait_frames(20000);
+    check_counts(0, "COUNTS after a packet with writes in it");
+    check_packet_number(3, "after a packet with writes in it");
+
+    // enable at 0 is sampled at the next packet sync, which is ignored
+    play_stim();
+    expect_quiet(300);
+    reg_expect(RegStatus, 32'h0000_0300, "STATUS after a packet sync with enable at 0");
+
+    // S = 8 is sampled at the next accepted packet sync, and the case's values written during
+    // that packet act at the one after it
+    reg_write(RegControl, 32'h1);
+    expect_header_only({8'd3, 1'b0, 7'd8, 1'b0, 7'd8, 8'h80}, 1 + 64 + 8, 1'b0);
+    fork
+      play_stim();
+    join_none
+    wait_stim_line(stim_first_packet + 3 * 128);
+    apply_regs();
+    wait (!stim_busy);
+    wait_idle("packet with S = 8");
+    wait_frames(20000);
+
+    reg_write(RegCounts, 32'hFFFF_FFFF);
+    expect_case_frames(4);
+    play_stim();
+    wait_frames(20000);
+    expect_quiet(200);
+    check_counts(0, "COUNTS after the packet with the case's values");
+    check_packet_number(5, "after the register tests");
+  endtask
+
+  // BIST port
+  logic [63:0] bist_model [6][512];
+  logic [63:0] bist_due_value [4];
+  bit bist_due [4] = '{default: 1'b0};
+  logic [63:0] bist_last = '0;
+  bit bist_last_valid = 1'b0;
+  int bist_step = 0;
+
+  function automatic int bist_memory(input logic [2:0] select);
+    return (select < 4) ? int'(select) : 4 + int'(select[0]);
+  endfunction
+
+  function automatic logic [63:0] bist_pattern(input int memory, input int address, input int round);
+    logic [31:0] low;
+    low = 32'(address) * 32'h9E37_79B9 ^ 32'(memory) * 32'h85EB_CA6B ^ 32'(round) * 32'hC2B2_AE35;
+    return {~{low[12:0], low[31:13]} ^ 32'(address << 9), low};
+  endfunction
+
+  // One cycle of the BIST port. The read data of a read requested in cycle t is checked in
+  // cycle t + 3, and bist_rdata must hold in every other cycle.
+  task automatic bist_cycle(input bit enable, input logic [2:0] select, input int address, input bit men,
+                            input bit wen, input bit ren, input logic [63:0] data, input logic [63:0] mask,
+                            input bit performed);
+    int slot;
+    int memory;
+    int word;
+    logic [63:0] width_mask;
+
+    @(negedge clk);
+    slot = bist_step % 4;
+    if (bist_due[slot]) begin
+      if (bist_rdata !== bist_due_value[slot])
+        fail($sformatf("bist_rdata %016h three cycles after a read, expected %016h", bist_rdata, bist_due_value[slot]));
+      bist_last = bist_due_value[slot];
+      bist_last_valid = 1'b1;
+      bist_due[slot] = 1'b0;
+    end else if (bist_last_valid && bist_rdata !== bist_last)
+      fail($sformatf("bist_rdata changed to %016h in a cycle with no read, held %016h", bist_rdata, bist_last));
+
+    bist_en = enable;
+    bist_select = select;
+    bist_addr = 9'(address);
+    bist_men = men;
+    bist_wen = wen;
+    bist_ren = ren;
+    bist_wdata = data;
+    bist_mask = mask;
+
+    memory = bist_memory(select);
+    word = (memory < 4) ? address % 512 : address % 256;
+    width_mask = (memory < 4) ? {64{1'b1}} : 64'h0000_0000_FFFF_FFFF;
+    if (performed && men && wen)
+      bist_model[memory][word] = (bist_model[memory][word] & ~mask | data & mask) & width_mask;
+    if (performed && men && ren && !wen) begin
+      bist_due[(bist_step + 3) % 4] = 1'b1;
+      bist_due_value[(bist_step + 3) % 4] = bist_model[memory][word];
+    end
+    bist_step++;
+  endtask
+
+  task automatic bist_idle(input bit enable, input int cycles);
+    repeat (cycles)
+      bist_cycle(enable, 3'd0, 0, 1'b0, 1'b0, 1'b0, '0, '0, 1'b1);
+  endtask
+
+  task automatic bist_sweep();
+    int depth;
+    int memory;
+    logic [63:0] data;
+    logic [63:0] mask;
+
+    // full writes through port A, then masked writes through the segment SRAMs and port B
+    for (int select = 0; select <= 5; select++) begin
+      memory = bist_memory(3'(select));
+      depth = (memory < 4) ? 512 : 256;
+      for (int address = 0; address < depth; address++)
+        bist_cycle(1'b1, 3'(select), (memory < 4) ? address : address + 256 * (address % 2), 1'b1, 1'b1, 1'b0,
+                   bist_pattern(memory, address, 0), {64{1'b1}}, 1'b1);
+    end
+    for (int select = 0; select <= 7; select++) begin
+      if (select == 4 || select == 5)
+        continue;
+      memory = bist_memory(3'(select));
+      depth = (memory < 4) ? 512 : 256;
+      for (int address = 0; address < depth; address++) begin
+        data = ~bist_pattern(memory, address, 1);
+        mask = bist_pattern(memory, address, 2) ^ {32'(address), 32'(address << 16)};
+        bist_cycle(1'b1, 3'(select), (memory < 4) ? address : address + 256 * ((address / 2) % 2), 1'b1, 1'b1, 1'b0,
+                   data, mask, 1'b1);
+      end
+    end
+
+    // read back every word through every select, with idle cycles in between
+    for (int select = 0; select <= 7; select++) begin
+      memory = bist_memory(3'(select));
+      depth = (memory < 4) ? 512 : 256;
+      for (int address = 0; address < depth; address++) begin
+        bist_cycle(1'b1, 3'(select), (memory < 4) ? address : address + 256 * ((address / 4) % 2), 1'b1, 1'b0, 1'b1,
+                   '0, '0, 1'b1);
+        if (address % 61 == 0)
+          bist_idle(1'b1, 1 + address % 3);
+      end
+    end
+    bist_idle(1'b1, 4);
+
+    // no access without bist_men
+    bist_cycle(1'b1, 3'd2, 5, 1'b0, 1'b1, 1'b0, 64'h0123_4567_89AB_CDEF, {64{1'b1}}, 1'b0);
+    bist_cycle(1'b1, 3'd2, 5, 1'b0, 1'b0, 1'b1, '0, '0, 1'b0);
+    bist_cycle(1'b1, 3'd2, 5, 1'b1, 1'b0, 1'b1, '0, '0, 1'b1);
+    bist_idle(1'b1, 4);
+  endtask
+
+  // accesses around a fall and a rise of bist_en
+  task automatic bist_enable_window();
+    for (int address = 0; address < 8; address++)
+      bist_cycle(1'b1, 3'd1, address, 1'b1, 1'b1, 1'b0, bist_pattern(1, address, 5), {64{1'b1}}, 1'b1);
+    bist_idle(1'b1, 2);
+    bist_last_valid = 1'b0;
+
+    bist_cycle(1'b1, 3'd1, 0, 1'b1, 1'b1, 1'b0, bist_pattern(1, 0, 6), {64{1'b1}}, 1'b1);
+    bist_cycle(1'b0, 3'd1, 1, 1'b1, 1'b1, 1'b0, bist_pattern(1, 1, 6), {64{1'b1}}, 1'b0);
+    bist_cycle(1'b0, 3'd1, 2, 1'b1, 1'b1, 1'b0, bist_pattern(1, 2, 6), {64{1'b1}}, 1'b0);
+    bist_idle(1'b0, 12);
+    bist_cycle(1'b1, 3'd1, 3, 1'b1, 1'b1, 1'b0, bist_pattern(1, 3, 6), {64{1'b1}}, 1'b0);
+    bist_cycle(1'b1, 3'd1, 4, 1'b1, 1'b1, 1'b0, bist_pattern(1, 4, 6), {64{1'b1}}, 1'b0);
+    bist_cycle(1'b1, 3'd1, 5, 1'b1, 1'b1, 1'b0, bist_pattern(1, 5, 6), {64{1'b1}}, 1'b0);
+    bist_cycle(1'b1, 3'd1, 6, 1'b1, 1'b1, 1'b0, bist_pattern(1, 6, 6), {64{1'b1}}, 1'b1);
+    bist_idle(1'b1, 2);
+    for (int address = 0; address < 8; address++)
+      bist_cycle(1'b1, 3'd1, address, 1'b1, 1'b0, 1'b1, '0, '0, 1'b1);
+    bist_idle(1'b1, 5);
+  endtask
+
+  task automatic test_bist();
+    frame_expect_t aborted;
+    logic [31:0] status;
+    logic [31:0] offered;
+    int waited;
+
+    load_case("drift");
+    apply_regs();
+    lossy = 1'b0;
+
+    // packet 0: its frame stops with word 11 on offer
+    aborted.kind = ExpectAbort;
+    aborted.index = 0;
+    aborted.packet = 8'd0;
+    aborted.header = '0;
+    aborted.length = 12;
+    expected_frames.push_back(aborted);
+    ready_stop_at = words_taken + 11;
+    play_stim();
+    waited = 0;
+    while (words_taken < ready_stop_at && waited < 40000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (words_taken < ready_stop_at)
+      fail("the first drift frame never started");
+    offered = frame_file[frame_start[0] + 11][31:0];
+
+    // packet 1 finishes and its frame waits
+    play_stim();
+    wait_idle("second drift packet");
+    reg_read(RegStatus, status);
+    if (status[4:3] !== 2'b11)
+      fail($sformatf("STATUS %08h: both result slots should hold a frame", status));
+
+    // packet 2 is collecting when bist_en rises
+    fork
+      play_stim();
+    join_none
+    wait_stim_line(stim_first_packet + 20 * 128);
+    reg_read(RegStatus, status);
+    if (status[0] !== 1'b1)
+      fail($sformatf("STATUS %08h: the third packet should be in progress", status));
+    @(negedge clk);
+    bist_en = 1'b1;
+    repeat (40) begin
+      @(negedge clk);
+      if (readout_valid !== 1'b1 || readout_data !== offered)
+        fail($sformatf("offered word %08h (valid %b) did not stay at %08h after bist_en rose",
+                       readout_data, readout_valid, offered));
+    end
+    ready_stop_at = -1;
+    ready_mode = ReadyHigh;
+    wait_frames(200);
+    forbid_valid = 1'b1;
+    reg_read(RegStatus, status);
+    if (status[4:0] !== 5'b00100)
+      fail($sformatf("STATUS %08h in BIST: expected only bit 2 of bits 4 to 0", status));
+
+    // every SRAM and port
+    bist_idle(1'b1, 4);
+    bist_sweep();
+    wait (!stim_busy);
+    bist_enable_window();
+
+    // leave BIST; a new packet runs as before
+    bist_last_valid = 1'b0;
+    bist_idle(1'b0, 8);
+    reg_read(RegStatus, status);
+    if (status[2] !== 1'b0)
+      fail($sformatf("STATUS %08h after BIST", status));
+    forbid_valid = 1'b0;
+    reg_write(RegCounts, 32'hFFFF_FFFF);
+    apply_regs();
+    expect_case_frames(3);
+    play_stim();
+    wait_frames(20000);
+    expect_quiet(200);
+    check_counts(0, "COUNTS after BIST");
+    check_packet_number(4, "after BIST");
+  endtask
+
+  // readout backpressure
+  task automatic test_backpressure();
+    logic [31:0] status;
+    int lost_before;
+
+    // Three packets against two slots with readout_ready low: at least one result is lost.
+    load_case("workload");
+    apply_regs();
+    lossy = 1'b1;
+    frames_lost = 0;
+    expect_case_frames(0);
+    ready_mode = ReadyLow;
+    play_stim();
+    wait_idle("workload with readout_ready low");
+    reg_read(RegStatus, status);
+    if (status[4:3] !== 2'b11)
+      fail($sformatf("STATUS %08h: both result slots should hold a frame", status));
+    ready_mode = ReadyStretches;
+    wait_frames(60000);
+    expect_quiet(300);
+    if (frames_lost < 1)
+      fail("no result was lost with three packets against two slots");
+    $display("backpressure: workload lost %0d of %0d frames", frames_lost, frame_total);
+    check_counts(32'(frames_lost), "COUNTS after the stalled workload");
+    reg_write(RegCounts, 32'hFFFF_FFFF);
+
+    // short packets with readout_ready in random stretches
+    lost_before = frames_lost;
+    load_case("edges");
+    apply_regs();
+    expect_case_frames(3);
+    ready_mode = ReadyStretches;
+    play_stim();
+    wait_frames(60000);
+    expect_quiet(300);
+    $display("backpressure: edges lost %0d of %0d frames", frames_lost - lost_before, frame_total);
+    check_counts(32'(frames_lost - lost_before), "COUNTS after edges with backpressure");
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    start_bench();
+
+    case (test_name)
+      "workload": test_workload();
+      "drift": test_drift();
+      "edges": test_edges();
+      "reset_compute": test_reset_compute();
+      "reset_register": test_reset_register();
+      "registers": test_registers();
+      "bist": test_bist();
+      "backpressure": test_backpressure();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    repeat (20) @(negedge clk);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  end
+
+endmodule
