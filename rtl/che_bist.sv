@@ -91,52 +91,49 @@ module che_bist (
 
   assign read1 = (sram_bist_men != 8'd0) && sram_bist_ren && !sram_quiet;
 
-  // Read return: SRAM in q1's cycle, read register two cycles later
-  logic       read2;
-  logic       read3;
-  logic [2:0] select2;
-  logic [2:0] select3;
+  // Read return: SRAM in q1's cycle, read register two cycles later. The
+  // source of bist_rdata is chosen one cycle ahead as a one-hot register,
+  // one copy per 16-bit slice, so the output path is only an AND-OR behind
+  // the read registers.
+  logic            read2;
+  logic [2:0]      select2;
+  logic [3:0][8:0] source;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read2 <= 1'b0;
-      read3 <= 1'b0;
+      source <= {4{9'h100}};
     end else begin
       read2 <= read1;
-      read3 <= read2;
+      source <= {4{read2 ? {1'b0, 8'd1 << select2} : 9'h100}};
     end
   end
 
   always_ff @(posedge clk) begin
     select2 <= select1;
-    select3 <= select2;
   end
 
-  logic [63:0] selected;
-
-  always_comb begin
-    case (select3)
-      3'd0:    selected = segment_read_data[0];
-      3'd1:    selected = segment_read_data[1];
-      3'd2:    selected = segment_read_data[2];
-      3'd3:    selected = segment_read_data[3];
-      3'd4:    selected = {32'd0, combined_read_data_a[0]};
-      3'd5:    selected = {32'd0, combined_read_data_a[1]};
-      3'd6:    selected = {32'd0, combined_read_data_b[0]};
-      default: selected = {32'd0, combined_read_data_b[1]};
-    endcase
-  end
-
-  // The read shows straight from the select in its own cycle and is held
-  // in a register after it, so bist_rdata keeps its value between reads.
+  // The read shows in its own cycle straight from the read registers. The
+  // register after the select keeps it on bist_rdata until the next read.
   logic [63:0] held;
 
-  always_ff @(posedge clk) begin
-    if (read3) begin
-      held <= selected;
+  always_comb begin
+    for (int b = 0; b < 64; b++) begin
+      bist_rdata[b] = source[b / 16][8] && held[b];
+      for (int m = 0; m < 4; m++) begin
+        bist_rdata[b] = bist_rdata[b] || (source[b / 16][m] && segment_read_data[m][b]);
+      end
+    end
+    for (int b = 0; b < 32; b++) begin
+      for (int m = 0; m < 2; m++) begin
+        bist_rdata[b] = bist_rdata[b] || (source[b / 16][4 + m] && combined_read_data_a[m][b]);
+        bist_rdata[b] = bist_rdata[b] || (source[b / 16][6 + m] && combined_read_data_b[m][b]);
+      end
     end
   end
 
-  assign bist_rdata = read3 ? selected : held;
+  always_ff @(posedge clk) begin
+    held <= bist_rdata;
+  end
 
 endmodule

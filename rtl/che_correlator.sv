@@ -27,29 +27,14 @@ module che_correlator #(
 
   localparam int GROUPS = LAGS / 8;
 
-  // Segment timing
+  // Segment timing. The accept and cancel strobes arrive late from the pins,
+  // so every next value below takes them in its last gate.
   logic       running;
   logic [6:0] segment_cycle;
-  logic       running_next;
-  logic [6:0] segment_cycle_next;
-  logic       dump_next;
+  logic       continuing;
 
-  always_comb begin
-    running_next = running;
-    segment_cycle_next = segment_cycle;
-    if (segment_accept_next) begin
-      running_next = 1'b1;
-      segment_cycle_next = 7'd0;
-    end else if (segment_cancel_next) begin
-      running_next = 1'b0;
-    end else if (running) begin
-      running_next = (segment_cycle != 7'd127);
-      segment_cycle_next = segment_cycle + 7'd1;
-    end
-  end
-
-  assign dump_next = running && (segment_cycle == 7'd127) && !segment_cancel_next;
-  assign segment_busy_next = running && (segment_cycle != 7'd127);
+  assign continuing = running && (segment_cycle != 7'd127);
+  assign segment_busy_next = continuing;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -57,9 +42,13 @@ module che_correlator #(
       segment_cycle <= 7'd0;
       dump <= 1'b0;
     end else begin
-      running <= running_next;
-      segment_cycle <= segment_cycle_next;
-      dump <= dump_next;
+      running <= segment_accept_next || (continuing && !segment_cancel_next);
+      if (segment_accept_next) begin
+        segment_cycle <= 7'd0;
+      end else if (running) begin
+        segment_cycle <= segment_cycle + 7'd1;
+      end
+      dump <= running && (segment_cycle == 7'd127) && !segment_cancel_next;
     end
   end
 
@@ -68,6 +57,9 @@ module che_correlator #(
   logic [1:0][GROUPS-1:0] update;
   logic [GROUPS-1:0]      upper;
   logic [GROUPS-1:0]      first;
+  logic                   staying;
+
+  assign staying = continuing && !segment_cancel_next && !segment_accept_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -75,10 +67,10 @@ module che_correlator #(
       upper <= '0;
       first <= '0;
     end else begin
-      update[0] <= {GROUPS{running_next && !segment_cycle_next[0]}};
-      update[1] <= {GROUPS{running_next && segment_cycle_next[0]}};
-      upper <= {GROUPS{segment_cycle_next[0]}};
-      first <= {GROUPS{running_next && (segment_cycle_next[6:1] == 6'd0)}};
+      update[0] <= {GROUPS{segment_accept_next || (staying && segment_cycle[0])}};
+      update[1] <= {GROUPS{staying && !segment_cycle[0]}};
+      upper <= {GROUPS{!segment_accept_next && !segment_cycle[0]}};
+      first <= {GROUPS{segment_accept_next || (staying && (segment_cycle == 7'd0))}};
     end
   end
 
