@@ -1,9 +1,8 @@
-// Shared BIST port for the six SRAMs.
-// Every BIST input is registered at the pins (q1) and broadcast from there,
-// with the memory enable decoded per SRAM port. bist_en runs on through
-// q2, which drives the SRAMs' BIST enable, and q3 and q4; the quiet window
-// holds every SRAM enable low while these stages disagree. Read data comes
-// back from the wrappers' read registers and is selected onto bist_rdata.
+// Shared BIST port for the six SRAMs. Every BIST input is registered at the
+// pins (q1) and broadcast from there, with the memory enable decoded per SRAM
+// port. bist_en runs on through q2, which drives the SRAMs' BIST enable, to
+// q4, and the quiet window holds every SRAM enable low while these stages
+// disagree.
 module che_bist (
   input  logic              clk,
   input  logic              rst_n,

@@ -1,10 +1,9 @@
-// Packet control: accepts packet and segment syncs, sequences each packet
-// through collect and integrity, and hands its frame to the readout.
-// Acceptance is decided from the west_ pins one cycle ahead, against the
-// state that the next cycle will have, so that the correlator can register
-// its controls in the same edge as the pass-through registers; the accept
-// pulses below are therefore aligned with the pass-through copy.
-// BIST, a dropped packet and a stopped integrity pass all abort tracking at once.
+// Packet control: accepts packet and segment syncs, takes each packet through
+// collect and integrity, and hands its frame to the readout. We decide
+// acceptance from the west_ pins one cycle ahead, against the state of the
+// next cycle, so the correlator registers its controls on the same edge as the
+// pass-through copy. BIST, a dropped packet and a stopped integrity pass all
+// abort tracking at once.
 module che_control (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,10 +1,8 @@
 // Lag correlator: LAGS accumulators of 12-bit I and Q against the STS polarity window.
-// In a slot cycle the lower half of every group of eight lags adds lanes 0 to 3, and in the
-// next cycle the upper half adds the same lanes against the same window entry, so the two
-// halves share one adder per lane and only the half whose gated clock runs takes the sum.
-// The window and the segment controls are decoded one cycle ahead, from the west_ pins and the
-// packet control, into replicas per group, so each adder sees only local flops. A segment runs
-// for 128 cycles and is followed by a one-cycle dump strobe.
+// In a slot cycle the lower half of each group of eight lags adds lanes 0 to 3, and in the
+// next cycle the upper half adds the same lanes, so the two halves share one adder per lane.
+// We decode the window and the segment controls one cycle ahead, from the west_ pins, into
+// registers per group, so every adder sees only local flops.
 module che_correlator #(
   parameter int LAGS = 64
 ) (
@@ -74,8 +72,8 @@ module che_correlator #(
     end
   end
 
-  // Polarity window, one entry per group. The eight-entry window of the
-  // specification is cut to the entries that a group reads.
+  // Polarity window, one entry per group. Entries that no group reads are
+  // not built.
   logic [GROUPS-1:0] window_on;
   logic [GROUPS-1:0] window_negative;
 
@@ -89,9 +87,9 @@ module che_correlator #(
     end
   end
 
-  // One accumulation step: load or add the signed term, then clamp. The
-  // term is negated as an inverted operand plus a carry in, so each lag has
-  // a single adder.
+  // One accumulation step: load or add the signed term, then clamp. A
+  // negative term enters as the inverted sample plus a carry in, which keeps
+  // the step to one adder.
   function automatic logic [11:0] accumulate(
     input logic [11:0] sum,
     input logic [5:0]  sample,

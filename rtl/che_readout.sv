@@ -1,10 +1,9 @@
-// Readout: keeps the two result slots and streams each ready slot as one frame.
-// A frame is the header, the LAGS combined taps and the integrity results,
-// read one word at a time through port B of the combined SRAMs into a
-// four-word prefetch buffer, one frame at a time. Reads are issued only against free buffer room,
-// so a read that loses port B to a tracking write simply waits a cycle.
-// When BIST starts, the word on offer stays until taken and an aborted frame
-// word closes a frame that has begun.
+// Readout: keeps the two result slots and streams one ready slot at a time as
+// a frame of header, LAGS combined taps and integrity results. Words are read
+// one at a time through port B of the combined SRAMs into a four-word
+// prefetch buffer, and a read that loses port B to a tracking write waits a
+// cycle. When BIST starts, the word on offer stays until taken and an aborted
+// frame word closes a frame that has begun.
 module che_readout #(
   parameter int LAGS = 64
 ) (
@@ -158,13 +157,13 @@ module che_readout #(
       results_phase <= 1'b0;
       word_index <= 7'd0;
       frame_checked <= 7'd0;
-      request_valid <= 1'b0;
+      read_enable <= 2'b00;
       request_memory <= 1'b0;
       request_addr <= 8'd0;
       request_last <= 1'b0;
     end else if (bist_start) begin
       reading <= 1'b0;
-      request_valid <= 1'b0;
+      read_enable <= 2'b00;
     end else begin
       if (start) begin
         reading <= 1'b1;
@@ -187,15 +186,14 @@ module che_readout #(
       end
 
       if (issue) begin
-        request_valid <= 1'b1;
+        read_enable <= {word_index[0], !word_index[0]};
       end else if (request_accept) begin
-        request_valid <= 1'b0;
+        read_enable <= 2'b00;
       end
     end
   end
 
-  assign read_enable[0] = request_valid && !request_memory;
-  assign read_enable[1] = request_valid && request_memory;
+  assign request_valid = (read_enable != 2'b00);
   assign read_addr = request_addr;
 
   // Return pipe, matching the two cycles from address to read register
