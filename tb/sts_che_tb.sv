@@ -295,10 +295,22 @@ module sts_che_tb;
     stim_busy = 1'b0;
   endtask
 
+  // The player is marked busy before the fork, because the forked thread only starts once the
+  // caller blocks, and a wait on stim_line would otherwise see the previous play.
+  task automatic start_stim();
+    stim_busy = 1'b1;
+    stim_line = -1;
+    fork
+      play_stim();
+    join_none
+  endtask
+
   task automatic wait_stim_line(input int line);
     if (line >= stim_length)
       fail($sformatf("case %s is too short for this test (line %0d of %0d)", case_name, line, stim_length));
     wait (stim_line >= line || !stim_busy);
+    if (stim_line < line)
+      fail($sformatf("the play of %s ended before line %0d", case_name, line));
   endtask
 
   // expected frames
@@ -415,8 +427,10 @@ module sts_che_tb;
                  got[31:15] == want[31:15] && got[6:0] == want[6:0])
           count = 1 + lags + int'(got[14:8]);
         else begin
-          fail($sformatf("%s: header %08h, expected %08h%s", what, got, want,
-                         frame_cut[entry.index] ? " or a cut header" : ""));
+          if (frame_cut[entry.index])
+            fail($sformatf("%s: header %08h, expected %08h or a cut header", what, got, want));
+          else
+            fail($sformatf("%s: header %08h, expected %08h", what, got, want));
           return;
         end
 
@@ -799,11 +813,35 @@ module sts_che_tb;
 
   // drift
   task automatic test_drift();
+    logic [31:0] status;
+    int last_segment;
+
     load_case("drift");
     for (int f = 0; f < frame_total; f++)
       if (frame_file[frame_start[f]][22:16] != 7'd32)
         fail($sformatf("drift frame %0d does not carry S = 32", f));
-    run_case("drift", 40000);
+    last_segment = 0;
+    for (int t = 0; t < stim_length; t++)
+      if (stim[t][50])
+        last_segment = t;
+
+    // STATUS while segments are collected and during the integrity pass
+    apply_regs();
+    expect_case_frames(0);
+    start_stim();
+    wait_stim_line(stim_first_packet + 5 * 128);
+    reg_read(RegStatus, status);
+    if (status[1:0] !== 2'b01 || status[15:8] !== 8'd1)
+      fail($sformatf("STATUS %08h while segments are collected", status));
+    wait_stim_line(last_segment + 128 + 400);
+    reg_read(RegStatus, status);
+    if (status[1] !== 1'b1)
+      fail($sformatf("STATUS %08h during the integrity pass", status));
+    wait (!stim_busy);
+    wait_frames(20000);
+    expect_quiet(300);
+    check_counts(0, "COUNTS after drift");
+    check_packet_number(stim_packet_syncs, "drift");
   endtask
 
   // compute reset alone
@@ -817,9 +855,7 @@ module sts_che_tb;
     expect_case_frames(0);
 
     // during a packet, with a pulse shorter than a reg_clk cycle
-    fork
-      play_stim();
-    join_none
+    start_stim();
     wait_stim_line(stim_first_packet + 5 * 128);
     @(negedge reg_clk);
     #(reg_clk_period - 18.0);
@@ -836,9 +872,7 @@ module sts_che_tb;
     // Packet syncs are ignored until enable is written. Two compute resets land on accesses
     // whose cfg_ack has not risen: a write, which must be performed after the reset, and a read,
     // which must return the value after the reset.
-    fork
-      play_stim();
-    join_none
+    start_stim();
     wait_stim_line(stim_first_packet + 3 * 128);
     reg_expect(RegStatus, 32'h0, "STATUS while packet syncs arrive with enable at 0");
 
@@ -875,9 +909,7 @@ module sts_che_tb;
     apply_regs();
     expect_case_frames(0);
     ready_mode = ReadyRandom;
-    fork
-      play_stim();
-    join_none
+    start_stim();
     begin
       int waited;
       waited = 0;
@@ -920,9 +952,7 @@ module sts_che_tb;
     load_case("drift");
     apply_regs();
     expect_case_frames(0);
-    fork
-      play_stim();
-    join_none
+    start_stim();
 
     // in the middle of a read, before cfg_ack
     wait_stim_line(stim_first_packet + 4 * 128);
@@ -1076,9 +1106,7 @@ module sts_che_tb;
     load_case("drift");
     apply_regs();
     expect_case_frames(2);
-    fork
-      play_stim();
-    join_none
+    start_stim();
     wait_stim_line(stim_first_packet + 10 * 128);
     reg_write(RegThresholdA, 32'hFFFF_FFFF);
     reg_write(RegThresholdB, 32'h0000_FFFF);
@@ -1099,9 +1127,7 @@ module sts_che_tb;
     // that packet act at the one after it
     reg_write(RegControl, 32'h1);
     expect_header_only({8'd3, 1'b0, 7'd8, 1'b0, 7'd8, 8'h80}, 1 + 64 + 8, 1'b0);
-    fork
-      play_stim();
-    join_none
+    start_stim();
     wait_stim_line(stim_first_packet + 3 * 128);
     apply_regs();
     wait (!stim_busy);
@@ -1286,9 +1312,7 @@ module sts_che_tb;
       fail($sformatf("STATUS %08h: both result slots should hold a frame", status));
 
     // packet 2 is collecting when bist_en rises
-    fork
-      play_stim();
-    join_none
+    start_stim();
     wait_stim_line(stim_first_packet + 20 * 128);
     reg_read(RegStatus, status);
     if (status[0] !== 1'b1)
@@ -1389,6 +1413,10 @@ module sts_che_tb;
     endcase
 
     repeat (20) @(negedge clk);
+    if (rx_frame.size() != 0)
+      fail($sformatf("a frame of %0d words never ended with readout_last", rx_frame.size()));
+    if (expected_frames.size() != 0)
+      fail($sformatf("%0d expected frames were never checked", expected_frames.size()));
     if (errors == 0)
       $display("BENCH PASS");
     else
