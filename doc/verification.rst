@@ -1,0 +1,221 @@
+Verification
+============
+
+The top-level testbench (``tb/sts_che_tb.sv``) places one ``sts_che`` as
+``dut`` and checks it only at its ports and through its registers. It was
+written from the Seneca-CHE specification and the Interface description,
+without the RTL, so that it stands as an independent reading of both. The
+expected results come from the reference model, which writes every case into
+``tests/cases/``. The bench compares every readout word of a case with the
+model's, and it checks by itself the rules that the model does not see:
+handshakes, resets, register behaviour, BIST and backpressure.
+
+A second testbench (``tb/sts_che_row_tb.sv``) drives the four-copy row
+``sts_che_row`` with the row case.
+
+How the bench works
+-------------------
+
+``clk`` takes its period from ``+period_ns`` (8.012 ns in every run) and
+``reg_clk`` runs at 26.041 ns, started a third of a period late so that the
+two clocks never share an edge at time 0. The bench drives every input on
+the falling edge of its clock and samples outputs on the rising edge, so a
+value driven in cycle t is taken by the design at the edge that ends cycle
+t. Both resets are asserted from time 0, and the checks are armed three
+cycles into the reset.
+
+A case is played as its format requires. The register writes of
+``<case>.regs`` go in first, then line t of ``<case>.stim`` drives the
+``west_`` pins and both sample buses in cycle t. Every frame that the
+design sends is collected until ``readout_last`` and compared with the next
+frame of ``<case>.frames``, with the packet number moved by the number of
+packets that the run accepted before the case. A frame that the model marks
+as possibly cut is accepted either whole or cut. A cut frame must have N
+below S, bit 7 at 0, every other header bit as expected, all ``LAGS`` tap
+words equal, and its N segment words equal to the first N expected.
+
+Where the readout is stalled on purpose, frames may be lost, and the bench
+matches each frame to the expected one by its packet number. Every frame
+received must still be one of the expected frames, whole and in order. The
+overrun bit (header bit 6) must be 1 exactly when an expected frame was
+skipped since the previous one, and the lost-results field of ``COUNTS``
+must equal the number skipped.
+
+The register port is driven by a four-phase host on ``reg_clk``. It raises
+``cfg_req`` only in the cycle after it has seen ``cfg_ack`` low, holds
+address, data and write bit until ``cfg_ack`` falls, and drops the request
+at once when ``reg_rst_n`` falls, as a host reset with the port would.
+
+Assertions and monitors run in every run:
+
+============================== ================================================
+Rule                           Check
+============================== ================================================
+Readout word stable            While ``readout_valid`` is 1 and
+                               ``readout_ready`` is 0, the next cycle still has
+                               ``readout_valid`` at 1 and the same
+                               ``readout_data`` and ``readout_last``.
+No readout in reset            ``readout_valid`` is 0 while ``rst_n`` is low and
+                               in the cycle after it rises.
+Four-phase order               ``cfg_ack`` rises only with ``cfg_req`` at 1 and
+                               falls only with ``cfg_req`` at 0.
+Register port reset            ``cfg_ack`` is 0 while ``reg_rst_n`` is low.
+Read data stable               ``cfg_rdata`` does not change while ``cfg_ack``
+                               stays 1 after a read.
+Pass-through                   Every ``east_`` pin equals its ``west_`` pin of
+                               the cycle before, in and out of reset.
+Frames end                     No frame is left without ``readout_last`` at the
+                               end of a run, and no expected frame is left
+                               unchecked.
+============================== ================================================
+
+A watchdog ends a run with BENCH FAIL after 6 ms of simulated time. A run
+passes when its last line is BENCH PASS.
+
+Runs
+----
+
+Each run is selected by ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 36 18
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``workload``
+     - The workload case (three packets of 64 segments, weights 1 to 3,
+       mild drift and noise) with ``readout_ready`` at 1.
+     - Every frame word. Segment syncs in the case follow each other every
+       128 cycles, and every frame is complete with N = S = 64, so no
+       segment was dropped at full throughput. ``COUNTS`` equals the model's
+       and has no ignored segment syncs or dropped packets. Prints
+       ``FIGURE segment_update_cycles N`` with N from ``LATENCY`` bits 7 to 0
+       read at the end.
+     - Specification: Correlator, Tracking, Integrity pass, Schedule.
+       Review O1.
+   * - ``drift``
+     - The drift case (one packet of S = 32 with strong drift and segments
+       with no pulses).
+     - Every frame word, header S = 32, ``COUNTS``. ``STATUS`` shows a packet
+       in progress during collection and the integrity pass running after
+       the last segment.
+     - Specification: Loop, Packet control. Review E6, R6.
+   * - ``edges``
+     - The edges case: a saturating segment, an early and an odd segment
+       sync, segment syncs after S, a dropped packet, a packet sync during
+       the integrity pass, both syncs in one cycle, a segment sync before any
+       packet.
+     - Every frame word with the cut-frame rule, ``COUNTS``, and the packet
+       number in ``STATUS``.
+     - Specification: Correlator, Packet control. Interface: Requests that
+       meet. Review E5, E7, E8, R6.
+   * - ``reset_compute``
+     - ``rst_n`` alone, three times in the drift case: for 18 ns (shorter
+       than a ``reg_clk`` cycle) during a packet, during a write and during a
+       read whose ``cfg_ack`` has not risen, and while a frame is being read
+       out with ``readout_ready`` toggling. Each reset ends on a ``reg_clk``
+       edge and an access starts in the next cycle.
+     - ``cfg_ack`` stays 0 through each reset. The write in flight is
+       performed after the reset and the read in flight returns the value
+       after the reset (``SEGMENTS`` reads 64). ``CONTROL`` reads 0 after
+       every reset, and a packet sync with enable at 0 starts nothing. The
+       frame in progress ends without ``readout_last``. After enable is
+       written again, a new packet matches the model with packet number 0.
+     - Specification: Resets, Registers and the handshake. Review E2, E3,
+       R1.
+   * - ``reset_register``
+     - ``reg_rst_n`` alone, four times during the drift case: during a read
+       before ``cfg_ack``, during a write with ``cfg_ack`` at 1, after the
+       request fell while ``cfg_ack`` is still 1, and with no access. An
+       access starts in the first cycle after each reset.
+     - Each first access completes once with the right data. The
+       configuration reads back unchanged, and the frame, ``COUNTS`` and the
+       packet number match the model.
+     - Specification: Resets.
+   * - ``registers``
+     - Every index, then short packets of zero samples with S = 2, then the
+       drift case with register writes in the middle of packets.
+     - Reset values, read and write masks, read-only registers, indices 9
+       to 255 (read 0, writes ignored and no alias of a mapped register).
+       ``COUNTS`` reaches 0x01000202 (two ignored syncs, two excess, one
+       dropped packet) and clears field by field as RW1C, ``LATENCY``
+       likewise. Thresholds, loop gains, S and enable written during a
+       packet leave that packet's frame as the model gives it. Enable at 0
+       written during a packet makes the next packet sync ignored, S = 8
+       written there gives the next frame S = N = 8, and the case's values
+       written during that packet act at the packet after it.
+     - Interface: Registers. Review O2.
+   * - ``bist``
+     - The drift case three times: the first frame stalls with word 11 on
+       offer, the second finishes and waits, and ``bist_en`` rises during
+       the third. Then every SRAM and port (``bist_select`` 0 to 7) with full
+       and masked writes, reads of every word and idle cycles, then writes
+       around a fall and a rise of ``bist_en``. Then a fourth packet.
+     - The offered word stays until taken, then the aborted frame word
+       follows with ``readout_last`` and no other word appears during BIST.
+       ``STATUS`` shows BIST and empty slots. Read data three cycles after
+       each read, bits 63 to 32 at 0 for the combined SRAMs, ports A and B
+       of one SRAM see the same words, address bit 8 is ignored there, and
+       ``bist_rdata`` holds in cycles without a read. No access without
+       ``bist_men``. An access in the cycle of the rise or the two after it
+       is not performed, and the one in the cycle before the fall is. The
+       fourth packet matches the model with packet number 3.
+     - Specification: BIST, Memories. Interface: SRAM BIST. Review E1, R4.
+   * - ``backpressure``
+     - The workload case with ``readout_ready`` at 0 until all three packets
+       have finished, then in random stretches (low for 150 to 900 cycles,
+       high, or toggling). Then the edges case with random stretches
+       throughout.
+     - Both slots hold a frame while the readout is stalled. Every frame
+       received is an expected frame, whole, with the overrun bit set
+       exactly after a loss. At least one of the three workload results is
+       lost, and ``COUNTS`` counts every loss.
+     - Specification: Result slots, Readout. Review E4, R5.
+
+Row testbench
+-------------
+
+``tb/sts_che_row_tb.sv`` has one run, ``+test=row``. All four copies share
+one ``clk`` and one ``reg_clk``. Copy c gets its row position c in
+``CONTROL`` bits 5 and 4, written first with enable at 0 and then with
+every ``CONTROL`` write of the case. The row case drives the syncs into
+copy 0 and the four sample buses in the same cycle. The bench checks:
+
+- every copy's frames against its own file (``row.frames0`` to
+  ``row.frames3``), its ``COUNTS`` and its packet number,
+- that the row's ``east_`` pins equal copy 0's ``west_`` pins four cycles
+  earlier, in every cycle,
+- that with copy 1 held in compute reset through a whole packet, copies 2
+  and 3 still receive the syncs and produce their frames, and copy 1 sends
+  nothing,
+- that copy 1, once released and configured again, produces its frame with
+  packet number 0 beside the others.
+
+Each copy has the readout and handshake assertions of the top-level bench.
+
+Running
+-------
+
+``make -f tb/bench.mk bench`` builds the bench and runs the eight runs, and
+``make -f tb/bench.mk bench-row`` does the same for the row. Logs go to
+``build/bench/``. The simulator build reads the RTL list of the design
+description, the PDK's own SRAM models in place with ``FUNCTIONAL``
+defined, and a behavioural model of the clock-gate cell
+(``tb/cells/sg13g2_slgcp_1.v``). That model serves our own runs only,
+because the sign-off brings its own cell models. Runs that fail on the
+current RTL are listed in ``tb/pending``.
+
+Not covered
+-----------
+
+The bench never drives ``test_mode`` or ``scan_en``, so scan is left to the
+scan shift simulation. Gate-level runs, coverage and mutants are judged by
+the sign-off. The compute reset during an access is only applied before
+the compute side can have acknowledged, because a reset while the
+acknowledge is still crossing to ``reg_clk`` has no single outcome in the
+specification. The ``COUNTS`` rule that an increment in the cycle of a
+clearing write is lost is not checked, because the register port cannot
+place a write in a chosen ``clk`` cycle.
