@@ -335,10 +335,16 @@ to integrity. When the pass finishes, or a packet sync stops it, the frame
 is released to the readout and the state returns to idle (or collect for
 the stopping sync).
 
-``bist_en`` (registered) moves every state to bist at once. Tracking,
-integrity and the readout stop, and both result slots are discarded. When
-``bist_en`` falls the state returns to idle three cycles later, after the
+``bist_en`` (registered, q1) moves every state to bist at once, and a
+packet sync in that cycle is not accepted. Tracking, integrity and the
+readout stop, and both result slots are discarded. When ``bist_en`` falls
+the state returns to idle once q4 is 0, three cycles after q1, when the
 SRAMs' BIST enable has changed back.
+
+Packet syncs are decoded one cycle ahead from the ``west_`` pins, so the
+enable that decides acceptance is the one of the cycle before. A packet
+sync in the cycle in which the last segment's final write is presented
+still finds the packet collecting, so that packet is dropped.
 
 Memories
 --------
@@ -422,8 +428,9 @@ BIST
 
 ``bist_en`` and the other BIST inputs are registered at the pins (q1). The
 SRAMs' ``*_BIST_EN`` inputs are driven from a second register (q2). Further
-registers q3 and q4 follow, and every SRAM enable is held at 0 while q1 and
-q4 differ. Counting from the cycle t in which ``bist_en`` changes at the pin,
+registers q3 and q4 follow, and every SRAM enable is held at 0 while q1 to
+q4 are not all equal, so that a pulse of ``bist_en`` shorter than three
+cycles is covered too. Counting from the cycle t in which ``bist_en`` changes at the pin,
 the SRAMs' BIST enable changes at the edge at the end of cycle t + 2, and
 the enables are 0 in cycles t + 1 to t + 3, that is from one cycle before
 the change to one cycle after it, as the SRAM datasheet requires.
@@ -465,7 +472,9 @@ drain        ``cfg_ack`` 1 until the synchronized acknowledge is low, then
 The compute side performs an access when the synchronized request rises,
 raises its acknowledge with the read data held, and lowers it when the
 request falls. It serves only a rise that it has seen since its own reset
-ended.
+ended. Once the compute side has performed a write, the access is done,
+and a compute reset that lands while its acknowledge is still crossing
+returns the register to its reset value like any later reset would.
 
 Resets
 ~~~~~~
