@@ -1,0 +1,51 @@
+# Tool commands for the flow: gatesyn for synthesis, laypnr for the layout
+# stages (it runs OpenROAD's Tcl), eqcheck for equivalence.
+
+SYNTH_TOOL = gatesyn
+LAYOUT_TOOL = laypnr
+EQUIV_TOOL = eqcheck
+
+# Synthesis runs the script in tools/ with the settings in its environment.
+RUN_SYNTH = $(SYNTH_TOOL) --run-record $(OUT)/synth.run.json tools/synth.tcl
+
+# A layout stage runs one Tcl script of flow/ on a pinned thread count.
+RUN_LAYOUT = $(LAYOUT_TOOL) -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# Equivalence of the last netlist of the flow against the RTL, with the scan
+# enable held at 0 and the scan outputs taken off both sides. The checker
+# refuses paths through links and inputs in its own folder, so it runs in
+# the real build folder with its inputs one level down.
+EQUIV_DIR = $(OUT)/equivalence
+EQUIV_NETLIST ?= $(OUT)/repair.v
+EQUIV_CLOCKS = clk reg_clk
+EQUIV_HELD = scan_en
+EQUIV_REMOVED = scan_out
+EQUIV_WALL = 3000
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+equiv_list = $(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))
+
+.PHONY: eqcheck
+eqcheck: $(EQUIV_DIR)/passed
+
+$(OUT)/equivalence.stamp: $(EQUIV_NETLIST) $(OUT)/synth.v FORCE
+	$(call stamp,$(EQUIV_NETLIST) $(OUT)/synth.v $(RTL_FILES) $(SLOW_LIB_FILES) tools/eqcheck.yaml tools/eqcheck_netlist.py,$(EQUIV_CLOCKS) $(EQUIV_HELD) $(EQUIV_REMOVED) $(EQUIV_WALL))
+
+$(EQUIV_DIR)/passed: $(OUT)/equivalence.stamp
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_TOOL) ref --top $(DESIGN_NAME) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) \
+	    $(foreach port,$(EQUIV_REMOVED),--remove-port $(port)) \
+	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
+	python3 tools/eqcheck_netlist.py --remove $(EQUIV_REMOVED) -- $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	cp -r $(OUT)/synth_stages $(EQUIV_DIR)/in/stages
+	sed -e "s|@TOP@|$(DESIGN_NAME)|g" \
+	    -e "s|@LIBS@|$(call equiv_list,$(realpath $(SLOW_LIB_FILES)))|" \
+	    -e "s|@CLOCKS@|$(call equiv_list,$(EQUIV_CLOCKS))|" \
+	    -e "s|@HELD@|$(EQUIV_HELD)|" -e "s|@THREADS@|$(NUM_CORES)|" -e "s|@WALL@|$(EQUIV_WALL)|" \
+	    tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml > check.log 2>&1; \
+	    status=$$?; tail -5 check.log; echo "$(EQUIV_TOOL) exit $$status"; test $$status -eq 0
+	touch $@
