@@ -28,6 +28,7 @@ space := $(empty) $(empty)
 equiv_list = $(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))
 
 .PHONY: eqcheck
+EQUIV_TARGET = eqcheck
 eqcheck: $(EQUIV_DIR)/passed
 
 $(OUT)/equivalence.stamp: $(EQUIV_NETLIST) $(OUT)/synth.v FORCE
