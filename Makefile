@@ -1,0 +1,111 @@
+# Seneca-CHE: RTL to a repaired placement of sts_che, and the flow checks
+
+DESIGN_NAME = sts_che
+OUT = build/$(DESIGN_NAME)
+
+.DEFAULT_GOAL := all
+
+include flow/settings.mk
+include tools/tools.mk
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(DESIGN_NAME).json"))["files"]))')
+SDC_FUNC = constraints/$(DESIGN_NAME)_func.sdc
+SDC_SHIFT = constraints/$(DESIGN_NAME)_shift.sdc
+SIGNOFF_SDC_DIR = /opt/signoff
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+export DESIGN_NAME OUT RTL_FILES SDC_FUNC SIGNOFF_SDC_DIR
+export TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB_FILES LAYER_PARASITICS_FILE PLACE_SITE
+export CLOCK_GATE_CELL DONT_USE_CELLS TIE_LOW_CELL TIE_HIGH_CELL
+export SYNTH_THREADS
+export SYNTH_DIR = $(OUT)
+export CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_PLACE_HALO MACRO_PLACE_CHANNEL
+export IO_PLACER_H IO_PLACER_V IO_CORNER_KEEPOUT IO_SIDE_OFFSET IO_SIDE_PITCH
+export SRAM_MACROS SCAN_FLOP_MAP SCAN_ENABLE_PIN SCAN_DATA_PIN SCAN_ENABLE_PORT TRACK_PITCH_X TRACK_PITCH_Y
+export PDN_RAIL_WIDTH PDN_M5_WIDTH PDN_M5_PITCH PDN_TM1_WIDTH PDN_TM1_PITCH
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER NUM_CORES PLACE_DENSITY GPL_TIMING_DRIVEN SETUP_SLACK_MARGIN
+
+KIT_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(LAYER_PARASITICS_FILE)
+LAYOUT_SCRIPTS = flow/common.tcl flow/settings.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan scan pdn place repair picture check-floorplan check-constraints ci-flow FORCE
+all: repair
+
+# Stages, each saving its database in $(OUT)
+synth: $(OUT)/synth.v
+floorplan: $(OUT)/floorplan.def
+scan: $(OUT)/scan.def
+pdn: $(OUT)/pdn.def
+place: $(OUT)/place.def
+repair: $(OUT)/repair.def
+
+# A stage runs again when the hash of its inputs and settings changes, not
+# when a file is only touched.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' '$(2)'; } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+$(OUT)/synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/cell_counts.py $(KIT_FILES),$(RUN_SYNTH) $(SYNTH_THREADS) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL))
+
+$(OUT)/synth.v: $(OUT)/synth.stamp
+	$(RUN_SYNTH) > $(OUT)/synth.log 2>&1 || { tail -20 $(OUT)/synth.log; exit 1; }
+	$(OPENROAD) -python flow/cell_counts.py > $(OUT)/cell_counts.log 2>&1 || { tail -20 $(OUT)/cell_counts.log; exit 1; }
+	cat $(OUT)/synth_units.txt
+
+$(OUT)/floorplan.stamp: $(OUT)/synth.v FORCE
+	$(call stamp,$< flow/floorplan.py $(KIT_FILES) flow/settings.mk,)
+
+$(OUT)/floorplan.def: $(OUT)/floorplan.stamp
+	$(OPENROAD) -python flow/floorplan.py > $(OUT)/floorplan.log 2>&1 || { tail -20 $(OUT)/floorplan.log; exit 1; }
+	grep -E '^(outline|core|utilization)' $(OUT)/floorplan.log
+
+$(OUT)/scan.stamp: $(OUT)/floorplan.def FORCE
+	$(call stamp,$< flow/scan.tcl $(LAYOUT_SCRIPTS) $(KIT_FILES),$(RUN_LAYOUT))
+
+$(OUT)/scan.def: $(OUT)/scan.stamp
+	$(RUN_LAYOUT) flow/scan.tcl > $(OUT)/scan.log 2>&1 || { tail -20 $(OUT)/scan.log; exit 1; }
+
+$(OUT)/pdn.stamp: $(OUT)/scan.def FORCE
+	$(call stamp,$< flow/pdn.tcl $(LAYOUT_SCRIPTS) $(KIT_FILES),$(RUN_LAYOUT))
+
+$(OUT)/pdn.def: $(OUT)/pdn.stamp
+	$(RUN_LAYOUT) flow/pdn.tcl > $(OUT)/pdn.log 2>&1 || { tail -20 $(OUT)/pdn.log; exit 1; }
+
+$(OUT)/place.stamp: $(OUT)/pdn.def FORCE
+	$(call stamp,$< flow/place.tcl $(SDC_FUNC) $(LAYOUT_SCRIPTS) $(KIT_FILES),$(RUN_LAYOUT))
+
+$(OUT)/place.def: $(OUT)/place.stamp
+	$(RUN_LAYOUT) flow/place.tcl > $(OUT)/place.log 2>&1 || { tail -20 $(OUT)/place.log; exit 1; }
+
+$(OUT)/repair.stamp: $(OUT)/place.def FORCE
+	$(call stamp,$< flow/repair.tcl $(SDC_FUNC) $(LAYOUT_SCRIPTS) $(KIT_FILES),$(RUN_LAYOUT))
+
+$(OUT)/repair.def: $(OUT)/repair.stamp
+	$(RUN_LAYOUT) flow/repair.tcl > $(OUT)/repair.log 2>&1 || { tail -20 $(OUT)/repair.log; exit 1; }
+	cat $(OUT)/repair_summary.txt
+
+$(OUT)/repair.v: $(OUT)/repair.def
+
+# Checks
+check-floorplan: $(OUT)/repair.def
+	$(OPENROAD) -python flow/check_floorplan.py $(CHECK_ARGS)
+
+check-constraints: $(OUT)/repair.def
+	for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+	    SDC=$$sdc $(RUN_LAYOUT) flow/check_constraints.tcl > $(OUT)/check_constraints.log 2>&1 || \
+	    { tail -20 $(OUT)/check_constraints.log; exit 1; }; \
+	    tail -1 $(OUT)/check_constraints.log; \
+	done
+
+picture: runs/$(DESIGN_NAME)_place.png
+
+runs/$(DESIGN_NAME)_place.png: $(OUT)/repair.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(OUT)/picture.log 2>&1
+
+ci-flow: repair check-constraints check-floorplan $(EQUIV_TARGET)
+
+FORCE:

@@ -1,0 +1,44 @@
+Flow runs
+=========
+
+Each row is a run of the flow that decided something, and each has a short
+record of its own in this folder under the title given here. Timing is at
+the slow corner (1.08 V, 125 C) under the functional constraints, with
+their uncertainties and 5% derates, estimated parasitics and ideal clocks.
+Hold before the clock tree is shown for the record only. Overflow is the
+density overflow at the end of global placement. No run has been routed
+yet, so there is no DRC count. Area is the cells and SRAMs together after
+repair. A dash marks a figure that the run did not produce or that was not
+kept.
+
+======================================== ========= ========= ======== ====== ======== ===== =====
+Run                                      Stage     WNS (ns)  TNS (ns) Hold   Overflow DRC   Area
+                                                                      (ns)                  (mm2)
+======================================== ========= ========= ======== ====== ======== ===== =====
+First synthesis and the outline          synthesis +0.17 (1) 0        \-     \-       \-    1.287
+Views shared with sign-off (kit views)   repair    +0.597    0        -0.64  \-       \-    \-
+SRAM read registers, placed by the tool  repair    +0.381    0        -0.64  0.10     \-    1.411
+SRAM read registers, at the DOUT pins    repair    +0.462    0        -0.62  0.10     \-    1.410
+1P SRAM view, the kit's                  repair    +0.405    0        -0.62  0.10     \-    1.411
+Early sign-off check of the constraints  repair    \-        \-       \-     \-       \-    \-
+======================================== ========= ========= ======== ====== ======== ===== =====
+
+(1) The synthesis estimate of the layout, not a timed placement.
+
+The last full run, from a clean build folder, took these times on 8
+threads:
+
+================= ========
+Step              Time (s)
+================= ========
+synth             12.6
+floorplan         4.3
+scan              1.5
+pdn               2.5
+place             12.7
+repair            7.5
+check-constraints 3.6
+check-floorplan   6.4
+equivalence       10.9
+picture           3.8
+================= ========
