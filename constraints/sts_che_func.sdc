@@ -108,7 +108,7 @@ set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to $reg_
 set_false_path -hold -from [get_clocks clk] -to $reg_clk_sync_inputs
 
 # The host holds write, address and write data while the request is up, and
-# the compute side takes them two clk edges after the synchronized request.
+# the compute side takes them once the request has passed its synchronizer.
 # The bound counts from the host's launch, so it holds the port budget and
 # one compute period inside the macro.
 set_max_delay -ignore_clock_latency [expr {$cfg_budget + $clk_period}] -from $held_request -to [get_clocks clk]

@@ -1,7 +1,5 @@
-# Holds the floorplan, the placed design and the flow settings to the plan,
-# run in openroad -python; exits 1 on any miss
+# Floorplan and scan check of the placed macro, run in openroad -python
 import argparse
-import math
 import os
 import re
 import sys
@@ -73,6 +71,8 @@ check(abs(utilization - target) <= 0.5,
 ratio = core_height / core_width
 check(abs(ratio / float(env["CORE_ASPECT_RATIO"]) - 1) <= 0.005,
       f"core {core_width:.2f} x {core_height:.2f} um, height/width {ratio:.4f}")
+
+
 def edges(rect):
     return rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()
 

@@ -154,13 +154,11 @@ halo = float(env["MACRO_PLACE_HALO"])
 channel = math.ceil(float(env["MACRO_PLACE_CHANNEL"]) / row_height) * row_height
 core_x0 = margin_x
 core_y0 = margin_y
-core_x1 = margin_x + core_width
 core_y1 = margin_y + core_height
 
 
-def snap_row(y, up):
-    rows = (y - core_y0) / row_height
-    return core_y0 + (math.ceil(rows - 1e-9) if up else math.floor(rows + 1e-9)) * row_height
+def row_below(y):
+    return core_y0 + math.floor((y - core_y0) / row_height + 1e-9) * row_height
 
 
 def snap_site(x):
@@ -179,9 +177,9 @@ for name, pins, gap in reversed(COLUMN):
     own_edge = pin_edge(master)
     orient = "R0" if own_edge == pins else "MX"
     if pins == "S":
-        y = snap_row(top_edge - height, up=False)
+        y = row_below(top_edge - height)
     else:
-        y = snap_row(top_edge, up=False) - height
+        y = row_below(top_edge) - height
     x = snap_site(core_x0 + (core_width - width) / 2)
     placed[name] = (x, y, width, height, orient)
     if gap == "channel":
