@@ -138,7 +138,7 @@ bist_wen      in    1     write enable
 bist_ren      in    1     read enable
 bist_wdata    in    64    write data; bits 31 to 0 for the combined SRAMs
 bist_mask     in    64    bit write mask, 1 writes the bit
-bist_rdata    out   64    read data, three cycles after the request
+bist_rdata    out   64    read data, four cycles after the request
 ============= ===== ===== ============================================================
 
 ============ ===============================================
@@ -153,7 +153,7 @@ The BIST inputs are registered at the pins, broadcast to the selected
 SRAM's BIST inputs one cycle later, and the read data is registered at the
 SRAM outputs and again after the select. A read requested in cycle ``t``
 (``bist_men`` and ``bist_ren`` at 1) shows on ``bist_rdata`` in cycle
-``t + 3``. Bits 63 to 32 read as 0 from a combined SRAM. ``bist_rdata``
+``t + 4``, from a register at the port. Bits 63 to 32 read as 0 from a combined SRAM. ``bist_rdata``
 holds its value in cycles with no read. The BIST inputs are ignored while
 ``bist_en`` is 0. An access requested in the cycle in which ``bist_en``
 rises, or in either of the two cycles after it, is not performed, because

@@ -436,9 +436,12 @@ the enables are 0 in cycles t + 1 to t + 3, that is from one cycle before
 the change to one cycle after it, as the SRAM datasheet requires.
 
 Through ``che_bist`` a BIST access goes to the selected SRAM's BIST inputs
-in cycle t + 1, its read data reaches the wrapper's read register in t + 2,
-and it is selected into ``bist_rdata`` at the end of t + 2, so that it
-shows in cycle t + 3. The other SRAMs get ``*_BIST_MEN`` at 0.
+in cycle t + 1, its read data is on DOUT in t + 2 and in the wrapper's read
+register in t + 3, and the selected word is registered at the ``bist_rdata``
+port at the end of t + 3, so that it shows in cycle t + 4. The other SRAMs
+get ``*_BIST_MEN`` at 0. The port register keeps the read registers, which
+stand in the SRAM channels up to 1.3 mm from the BIST pins, off the 4.0 ns
+output budget.
 
 Registers and the handshake
 ---------------------------

@@ -29,3 +29,86 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched by location after the first placement"
+
+# Port budgets that the specification sets beyond the locked ones. Entries
+# for the shift mode come name by name first, then one for every other port.
+[[timing.port]]
+name = "bist_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "readout_ready"
+modes = ["func"]
+input_ns = [0.0, 3.2]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "reg_clk"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "reg_rst_n"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "west_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "east_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# The 1P SRAM view read here gives A_DOUT a maximum capacitance a million
+# times below the kit's datasheet value (6.4e-14 pF for 0.064 pF), which no
+# cell can meet. The constraints hold these pins to the datasheet value.
+[[timing.macro_pin]]
+name = ["u_segment_mem*.u_sram/A_DOUT*"]
+reason = "the view's max_capacitance on A_DOUT is 1e6 times below the datasheet's 0.064 pF; held to 0.064 pF by the constraints"

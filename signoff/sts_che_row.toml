@@ -2,6 +2,9 @@
 include = "signoff/sts_che_row.limits.toml"
 design = "designs/sts_che_row.json"
 
+[timing]
+depth_derates = "the copies' views carry the 5% derates of their own clock insertion, so the row adds no late derate on them and derates their early delay arcs by 0.95/1.05 for hold"
+
 [files]
 synth = "build/sts_che_row/synth.v"
 def = "build/sts_che_row/final.def"
