@@ -1,7 +1,6 @@
-// Row of four abutted sts_che copies, joined at the seams
-module sts_che_row #(
-  parameter int LAGS = 64
-) (
+// Row of four abutted sts_che copies, joined at the seams. The copies are
+// hardened at their own default size, so no parameter is passed down.
+module sts_che_row (
   input  logic         west_polarity,
   input  logic         west_pulse,
   input  logic         west_segment_sync,
@@ -134,7 +133,7 @@ module sts_che_row #(
   logic [2:0] seam_segment_sync;
   logic [2:0] seam_packet_sync;
 
-  sts_che #(.LAGS(LAGS)) u_copy_0 (
+  sts_che u_copy_0 (
     .clk               (clk_0),
     .rst_n             (rst_n_0),
     .reg_clk           (reg_clk_0),
@@ -174,7 +173,7 @@ module sts_che_row #(
     .bist_rdata        (bist_rdata_0)
   );
 
-  sts_che #(.LAGS(LAGS)) u_copy_1 (
+  sts_che u_copy_1 (
     .clk               (clk_1),
     .rst_n             (rst_n_1),
     .reg_clk           (reg_clk_1),
@@ -214,7 +213,7 @@ module sts_che_row #(
     .bist_rdata        (bist_rdata_1)
   );
 
-  sts_che #(.LAGS(LAGS)) u_copy_2 (
+  sts_che u_copy_2 (
     .clk               (clk_2),
     .rst_n             (rst_n_2),
     .reg_clk           (reg_clk_2),
@@ -254,7 +253,7 @@ module sts_che_row #(
     .bist_rdata        (bist_rdata_2)
   );
 
-  sts_che #(.LAGS(LAGS)) u_copy_3 (
+  sts_che u_copy_3 (
     .clk               (clk_3),
     .rst_n             (rst_n_3),
     .reg_clk           (reg_clk_3),
