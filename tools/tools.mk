@@ -50,3 +50,6 @@ $(EQUIV_DIR)/passed: $(OUT)/equivalence.stamp
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml > check.log 2>&1; \
 	    status=$$?; tail -5 check.log; echo "$(EQUIV_TOOL) exit $$status"; test $$status -eq 0
 	touch $@
+
+# The row's netlist: the copies stay black boxes.
+RUN_SYNTH_ROW = $(SYNTH_TOOL) --run-record $(ROW_OUT)/synth.run.json tools/synth_row.tcl
