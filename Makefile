@@ -7,6 +7,7 @@ OUT = build/$(DESIGN_NAME)
 
 include flow/settings.mk
 include tools/tools.mk
+include tb/bench.mk
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(DESIGN_NAME).json"))["files"]))')
 SDC_FUNC = constraints/$(DESIGN_NAME)_func.sdc
@@ -107,5 +108,52 @@ runs/$(DESIGN_NAME)_place.png: $(OUT)/repair.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(OUT)/picture.log 2>&1
 
 ci-flow: repair check-constraints check-floorplan $(EQUIV_TARGET)
+
+# Row netlist, the copies as black boxes
+ROW_OUT = build/sts_che_row
+ROW_RTL_FILES = rtl/sts_che.sv rtl/sts_che_row.sv
+ROW_SDC_FUNC = constraints/sts_che_row_func.sdc
+export ROW_OUT ROW_RTL_FILES ROW_SDC_FUNC
+export ROW_DIR = $(ROW_OUT)
+
+synth-row: $(ROW_OUT)/synth.v
+
+$(ROW_OUT)/synth.stamp: FORCE
+	$(call stamp,$(ROW_RTL_FILES) $(ROW_SDC_FUNC) tools/synth_row.tcl $(KIT_FILES),)
+
+$(ROW_OUT)/synth.v: $(ROW_OUT)/synth.stamp
+	$(RUN_SYNTH_ROW) > $(ROW_OUT)/synth.log 2>&1 || { tail -20 $(ROW_OUT)/synth.log; exit 1; }
+
+# Sign-off runs that CI makes, each into its own folder
+SIGNOFF_OUT = build/signoff
+.PHONY: model-check signoff-function signoff-function-row signoff-early signoff-early-row ci
+
+model-check:
+	python3 -m pytest -q -p no:cacheprovider model
+
+signoff-function:
+	signoff run signoff/sts_che.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function_sts_che
+
+signoff-function-row:
+	signoff run signoff/sts_che_row.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_sts_che_row
+
+signoff-early: $(OUT)/repair.def
+	signoff run signoff/sts_che.toml --early $(OUT)/repair.def --out $(SIGNOFF_OUT)/early_sts_che
+
+signoff-early-row: $(ROW_OUT)/synth.v
+	signoff run signoff/sts_che_row.toml --early $(ROW_OUT)/synth.v --out $(SIGNOFF_OUT)/early_sts_che_row
+
+# Every CI check runs even when an earlier one fails; the last line counts them.
+CI_CHECKS = model-check signoff-function signoff-function-row ci-flow signoff-early signoff-early-row
+
+ci:
+	@passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	    echo "== $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "FAILED $$check"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 FORCE:

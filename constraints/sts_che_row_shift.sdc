@@ -4,10 +4,8 @@
 set clk_period 20.0
 set reg_clk_period 20.0
 set copies {0 1 2 3}
-foreach copy $copies {
-    create_clock -name clk_$copy -period $clk_period [get_ports clk_$copy]
-    create_clock -name reg_clk_$copy -period $reg_clk_period [get_ports reg_clk_$copy]
-}
+create_clock -name clk -period $clk_period [get_ports {clk_0 clk_1 clk_2 clk_3}]
+create_clock -name reg_clk -period $reg_clk_period [get_ports {reg_clk_0 reg_clk_1 reg_clk_2 reg_clk_3}]
 set_clock_uncertainty -setup 0.24 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -38,8 +36,8 @@ set_load 0.010 [get_ports east_*]
 # Budgets count from the mean clock arrival at each copy's registers
 source /opt/signoff/sdc.tcl
 foreach copy $copies {
-    set clk_timing [at_mean_arrival clk_$copy]
-    set reg_clk_timing [at_mean_arrival reg_clk_$copy]
+    set clk_timing [at_mean_arrival clk]
+    set reg_clk_timing [at_mean_arrival reg_clk]
 
     # Samples and readout keep their func budgets, so that every port is timed
     set_input_delay {*}$clk_timing -max 3.6 [get_ports "sample_i_$copy\[*\] sample_q_$copy\[*\]"]
@@ -93,12 +91,12 @@ foreach copy $copies {
     # and the copies' data pins are still checked while they shift. The bound
     # counts from the host's launch, as in the copy's own constraints.
     set held_request [get_ports "cfg_write_$copy cfg_addr_$copy\[*\] cfg_wdata_$copy\[*\]"]
-    set_max_delay -ignore_clock_latency [expr {$cfg_budget + $clk_period}] -from $held_request -to [get_clocks clk_$copy]
-    set_false_path -hold -from $held_request -to [get_clocks clk_$copy]
+    set_max_delay -ignore_clock_latency [expr {$cfg_budget + $clk_period}] -from $held_request -to [get_clocks clk]
+    set_false_path -hold -from $held_request -to [get_clocks clk]
 }
 
 # The row's own pass-through ports are copy 0's west side and copy 3's east side
-set_input_delay {*}[at_mean_arrival clk_0] -max 4.0 [get_ports west_*]
-set_input_delay {*}[at_mean_arrival clk_0] -min 0.0 [get_ports west_*]
-set_output_delay {*}[at_mean_arrival clk_3] -max 4.0 [get_ports east_*]
-set_output_delay {*}[at_mean_arrival clk_3] -min 0.0 [get_ports east_*]
+set_input_delay {*}[at_mean_arrival clk] -max 4.0 [get_ports west_*]
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports west_*]
+set_output_delay {*}[at_mean_arrival clk] -max 4.0 [get_ports east_*]
+set_output_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports east_*]

@@ -29,3 +29,74 @@ sdc = ["constraints/sts_che_row_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/sts_che_row_shift.sdc"]
+
+# Port budgets that the specification sets beyond the locked ones, for
+# every copy's ports. Entries for the shift mode come name by name first.
+[[timing.port]]
+name = "bist_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "readout_ready_*"
+modes = ["func"]
+input_ns = [0.0, 3.2]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "clk_*"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "reg_clk_*"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "rst_n_*"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "reg_rst_n_*"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "test_mode_*"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "west_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "east_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_2"
+load_ff = 20
