@@ -45,6 +45,8 @@ The register port is driven by a four-phase host on ``reg_clk``. It raises
 ``cfg_req`` only in the cycle after it has seen ``cfg_ack`` low, holds
 address, data and write bit until ``cfg_ack`` falls, and drops the request
 at once when ``reg_rst_n`` falls, as a host reset with the port would.
+Reads put all ones on ``cfg_wdata``, so that a read which acts as a write
+shows up.
 
 Assertions and monitors run in every run:
 
@@ -108,8 +110,12 @@ Each run is selected by ``+test=NAME``.
        sync, segment syncs after S, a dropped packet, a packet sync during
        the integrity pass, both syncs in one cycle, a segment sync before any
        packet.
+       Then the drift case, with the next packet sync 600 cycles after the
+       last segment ends, so the stopped pass would still run for about
+       1,300 cycles, and the drift case again from that sync.
      - Every frame word with the cut-frame rule, ``COUNTS``, and the packet
-       number in ``STATUS``.
+       number in ``STATUS``. The stopped drift packet gives a cut frame, and
+       the packet after it matches the model exactly.
      - Specification: Correlator, Packet control. Interface: Requests that
        meet. Review E5, E7, E8, R6.
    * - ``reset_compute``
@@ -160,19 +166,23 @@ Each run is selected by ``+test=NAME``.
        each read, bits 63 to 32 at 0 for the combined SRAMs, ports A and B
        of one SRAM see the same words, address bit 8 is ignored there, and
        ``bist_rdata`` holds in cycles without a read. No access without
-       ``bist_men``. An access in the cycle of the rise or the two after it
-       is not performed, and the one in the cycle before the fall is. The
-       fourth packet matches the model with packet number 3.
+       ``bist_men``. On each of the six SRAMs, an access in the cycle of the
+       rise or the two after it is not performed, and the one in the cycle
+       before the fall is. The fourth packet matches the model with packet
+       number 3.
      - Specification: BIST, Memories. Interface: SRAM BIST. Review E1, R4.
    * - ``backpressure``
      - The workload case with ``readout_ready`` at 0 until all three packets
        have finished, then in random stretches (low for 150 to 900 cycles,
        high, or toggling). Then the edges case with random stretches
-       throughout.
+       throughout. Then four drift packets: the first two wait, the second
+       frame is stalled ten words in from slot 1, the third packet fills
+       slot 0 and the fourth finishes.
      - Both slots hold a frame while the readout is stalled. Every frame
        received is an expected frame, whole, with the overrun bit set
        exactly after a loss. At least one of the three workload results is
-       lost, and ``COUNTS`` counts every loss.
+       lost, and ``COUNTS`` counts every loss. In the drift part exactly the
+       third frame is lost, and the frame stalled in slot 1 arrives whole.
      - Specification: Result slots, Readout. Review E4, R5.
 
 Row testbench

@@ -10,7 +10,7 @@ module sts_che_row_tb;
   localparam int RegDepth = 256;
   localparam int AccessLimit = 4000;
   localparam int LongestFrame = 1 + 64 + 64;
-  localparam real WatchdogNs = 2.0e6;
+  localparam real WatchdogNs = 0.4e6;
 
   localparam logic [7:0] RegControl = 8'h01;
   localparam logic [7:0] RegStatus = 8'h06;

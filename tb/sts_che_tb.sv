@@ -9,7 +9,7 @@ module sts_che_tb;
   localparam int RegDepth = 256;
   localparam int AccessLimit = 4000;
   localparam int LongestFrame = 1 + 64 + 64;
-  localparam real WatchdogNs = 6.0e6;
+  localparam real WatchdogNs = 1.2e6;
   localparam logic [31:0] IdValue = 32'h4348_4501;
 
   // register indices
@@ -281,8 +281,12 @@ module sts_che_tb;
   endtask
 
   task automatic play_stim();
+    play_stim_until(stim_length);
+  endtask
+
+  task automatic play_stim_until(input int end_line);
     stim_busy = 1'b1;
-    for (int t = 0; t < stim_length; t++) begin
+    for (int t = 0; t < end_line; t++) begin
       @(negedge clk);
       {west_packet_sync, west_segment_sync, west_pulse, west_polarity} = stim[t][51:48];
       sample_q = stim[t][47:24];
@@ -327,6 +331,7 @@ module sts_che_tb;
     logic [7:0] packet;
     logic [31:0] header;
     int length;
+    bit cut_ok;
   } frame_expect_t;
 
   frame_expect_t expected_frames [$];
@@ -338,6 +343,7 @@ module sts_che_tb;
   int partial_words = 0;
   int words_taken = 0;
   logic [31:0] rx_frame [$];
+  logic [31:0] rx_headers [$];
 
   function automatic logic [31:0] file_header(input int index, input logic [7:0] packet);
     return {packet, frame_file[frame_start[index]][23:0]};
@@ -351,6 +357,7 @@ module sts_che_tb;
       entry.packet = frame_file[frame_start[f]][31:24] + 8'(packet_offset);
       entry.header = '0;
       entry.length = frame_size[f];
+      entry.cut_ok = frame_cut[f];
       expected_frames.push_back(entry);
     end
   endfunction
@@ -362,6 +369,7 @@ module sts_che_tb;
     entry.packet = header[31:24];
     entry.header = header;
     entry.length = length;
+    entry.cut_ok = 1'b0;
     expected_frames.push_back(entry);
   endfunction
 
@@ -423,11 +431,11 @@ module sts_che_tb;
         // A frame stopped by a packet sync is accepted with its first N segment words.
         if (got === want)
           count = full;
-        else if (frame_cut[entry.index] && !got[7] && got[14:8] < want[22:16] &&
+        else if (entry.cut_ok && !got[7] && got[14:8] < want[22:16] &&
                  got[31:15] == want[31:15] && got[6:0] == want[6:0])
           count = 1 + lags + int'(got[14:8]);
         else begin
-          if (frame_cut[entry.index])
+          if (entry.cut_ok)
             fail($sformatf("%s: header %08h, expected %08h or a cut header", what, got, want));
           else
             fail($sformatf("%s: header %08h, expected %08h", what, got, want));
@@ -472,6 +480,7 @@ module sts_che_tb;
 
     entry = expected_frames.pop_front();
     frames_lost += skipped;
+    rx_headers.push_back(rx_frame[0]);
     $display("frame of packet %0d: %0d words, header %08h, %0d lost before it",
              packet, rx_frame.size(), rx_frame[0], skipped);
     check_frame(entry, skipped != 0);
@@ -676,8 +685,9 @@ module sts_che_tb;
     reg_access(1'b1, index, data, 1'b0, unused);
   endtask
 
+  // Reads put all ones on cfg_wdata, which must be ignored.
   task automatic reg_read(input logic [7:0] index, output logic [31:0] data);
-    reg_access(1'b0, index, 32'h0, 1'b0, data);
+    reg_access(1'b0, index, 32'hFFFF_FFFF, 1'b0, data);
   endtask
 
   task automatic reg_expect(input logic [7:0] index, input logic [31:0] want, input string what);
@@ -808,7 +818,33 @@ module sts_che_tb;
 
   // edges
   task automatic test_edges();
+    int packets;
+    int last_segment;
+
     run_case("edges", 40000);
+    packets = stim_packet_syncs;
+
+    // A drift packet stopped 600 cycles into its integrity pass leaves a cut frame, and the
+    // next packet, whose updates run while the stopped pass would still be going, is untouched.
+    load_case("drift");
+    last_segment = 0;
+    for (int t = 0; t < stim_length; t++)
+      if (stim[t][50])
+        last_segment = t;
+    reg_write(RegCounts, 32'hFFFF_FFFF);
+    apply_regs();
+    expect_case_frames(packets);
+    expected_frames[expected_frames.size() - 1].cut_ok = 1'b1;
+    expect_case_frames(packets + 1);
+    rx_headers.delete();
+    play_stim_until(last_segment + 127 + 600 - stim_first_packet);
+    play_stim();
+    wait_frames(20000);
+    expect_quiet(300);
+    if (rx_headers.size() != 2 || rx_headers[0][7] !== 1'b0)
+      fail("the packet sync during the integrity pass did not leave a cut frame");
+    reg_expect(RegCounts, 2 * counts_file[0], "COUNTS after the stopped integrity pass");
+    check_packet_number(packets + 2, "after the stopped integrity pass");
   endtask
 
   // drift
@@ -861,7 +897,7 @@ module sts_che_tb;
     #(reg_clk_period - 18.0);
     expected_frames.delete();
     compute_reset(0.0);
-    reg_access(1'b0, RegControl, 32'h0, 1'b1, value);
+    reg_access(1'b0, RegControl, 32'hFFFF_FFFF, 1'b1, value);
     if (value !== 32'h0)
       fail($sformatf("CONTROL reads %08h in the first access after the compute reset, expected 0", value));
     reg_expect(RegSegments, 32'd64, "SEGMENTS after the compute reset");
@@ -923,7 +959,7 @@ module sts_che_tb;
     expected_frames.delete();
     partial_frames = 0;
     compute_reset(10 * clk_period);
-    reg_access(1'b0, RegStatus, 32'h0, 1'b1, value);
+    reg_access(1'b0, RegStatus, 32'hFFFF_FFFF, 1'b1, value);
     if (value !== 32'h0)
       fail($sformatf("STATUS reads %08h in the first access after the compute reset, expected 0", value));
     if (partial_frames != 1)
@@ -957,7 +993,7 @@ module sts_che_tb;
     // in the middle of a read, before cfg_ack
     wait_stim_line(stim_first_packet + 4 * 128);
     fork
-      reg_access(1'b0, RegThresholdA, 32'h0, 1'b0, scratch);
+      reg_access(1'b0, RegThresholdA, 32'hFFFF_FFFF, 1'b0, scratch);
     join_none
     wait (cfg_req === 1'b1);
     @(posedge reg_clk);
@@ -969,7 +1005,7 @@ module sts_che_tb;
     if (!access_abandoned)
       fail("the access did not see the register port reset");
     reg_rst_n = 1'b1;
-    reg_access(1'b0, RegId, 32'h0, 1'b1, value);
+    reg_access(1'b0, RegId, 32'hFFFF_FFFF, 1'b1, value);
     if (value !== IdValue)
       fail($sformatf("ID reads %08h in the first access after the register port reset", value));
     reg_expect(RegThresholdA, case_register(RegThresholdA), "THRESHOLD_A after the register port reset");
@@ -985,7 +1021,7 @@ module sts_che_tb;
     repeat (2) @(negedge reg_clk);
     wait (!access_busy);
     reg_rst_n = 1'b1;
-    reg_access(1'b0, RegSegments, 32'h0, 1'b1, value);
+    reg_access(1'b0, RegSegments, 32'hFFFF_FFFF, 1'b1, value);
     if (value !== case_register(RegSegments))
       fail($sformatf("SEGMENTS reads %08h in the first access after the register port reset", value));
 
@@ -994,6 +1030,7 @@ module sts_che_tb;
     @(negedge reg_clk);
     cfg_write = 1'b0;
     cfg_addr = RegLoop;
+    cfg_wdata = 32'hFFFF_FFFF;
     cfg_req = 1'b1;
     wait (cfg_ack === 1'b1);
     @(negedge reg_clk);
@@ -1005,7 +1042,7 @@ module sts_che_tb;
     reg_rst_n = 1'b0;
     repeat (4) @(negedge reg_clk);
     reg_rst_n = 1'b1;
-    reg_access(1'b0, RegLoop, 32'h0, 1'b1, value);
+    reg_access(1'b0, RegLoop, 32'hFFFF_FFFF, 1'b1, value);
     if (value !== case_register(RegLoop))
       fail($sformatf("LOOP reads %08h in the first access after the register port reset", value));
 
@@ -1015,7 +1052,7 @@ module sts_che_tb;
     reg_rst_n = 1'b0;
     repeat (2) @(negedge reg_clk);
     reg_rst_n = 1'b1;
-    reg_access(1'b0, RegControl, 32'h0, 1'b1, value);
+    reg_access(1'b0, RegControl, 32'hFFFF_FFFF, 1'b1, value);
     if (value !== case_register(RegControl))
       fail($sformatf("CONTROL reads %08h in the first access after the register port reset", value));
 
@@ -1255,24 +1292,26 @@ module sts_che_tb;
     bist_idle(1'b1, 4);
   endtask
 
-  // accesses around a fall and a rise of bist_en
-  task automatic bist_enable_window();
+  // accesses around a fall and a rise of bist_en, on one SRAM
+  task automatic bist_enable_window(input logic [2:0] select);
+    int memory;
+    memory = bist_memory(select);
     for (int address = 0; address < 8; address++)
-      bist_cycle(1'b1, 3'd1, address, 1'b1, 1'b1, 1'b0, bist_pattern(1, address, 5), {64{1'b1}}, 1'b1);
+      bist_cycle(1'b1, select, address, 1'b1, 1'b1, 1'b0, bist_pattern(memory, address, 5), {64{1'b1}}, 1'b1);
     bist_idle(1'b1, 2);
     bist_last_valid = 1'b0;
 
-    bist_cycle(1'b1, 3'd1, 0, 1'b1, 1'b1, 1'b0, bist_pattern(1, 0, 6), {64{1'b1}}, 1'b1);
-    bist_cycle(1'b0, 3'd1, 1, 1'b1, 1'b1, 1'b0, bist_pattern(1, 1, 6), {64{1'b1}}, 1'b0);
-    bist_cycle(1'b0, 3'd1, 2, 1'b1, 1'b1, 1'b0, bist_pattern(1, 2, 6), {64{1'b1}}, 1'b0);
+    bist_cycle(1'b1, select, 0, 1'b1, 1'b1, 1'b0, bist_pattern(memory, 0, 6), {64{1'b1}}, 1'b1);
+    bist_cycle(1'b0, select, 1, 1'b1, 1'b1, 1'b0, bist_pattern(memory, 1, 6), {64{1'b1}}, 1'b0);
+    bist_cycle(1'b0, select, 2, 1'b1, 1'b1, 1'b0, bist_pattern(memory, 2, 6), {64{1'b1}}, 1'b0);
     bist_idle(1'b0, 12);
-    bist_cycle(1'b1, 3'd1, 3, 1'b1, 1'b1, 1'b0, bist_pattern(1, 3, 6), {64{1'b1}}, 1'b0);
-    bist_cycle(1'b1, 3'd1, 4, 1'b1, 1'b1, 1'b0, bist_pattern(1, 4, 6), {64{1'b1}}, 1'b0);
-    bist_cycle(1'b1, 3'd1, 5, 1'b1, 1'b1, 1'b0, bist_pattern(1, 5, 6), {64{1'b1}}, 1'b0);
-    bist_cycle(1'b1, 3'd1, 6, 1'b1, 1'b1, 1'b0, bist_pattern(1, 6, 6), {64{1'b1}}, 1'b1);
+    bist_cycle(1'b1, select, 3, 1'b1, 1'b1, 1'b0, bist_pattern(memory, 3, 6), {64{1'b1}}, 1'b0);
+    bist_cycle(1'b1, select, 4, 1'b1, 1'b1, 1'b0, bist_pattern(memory, 4, 6), {64{1'b1}}, 1'b0);
+    bist_cycle(1'b1, select, 5, 1'b1, 1'b1, 1'b0, bist_pattern(memory, 5, 6), {64{1'b1}}, 1'b0);
+    bist_cycle(1'b1, select, 6, 1'b1, 1'b1, 1'b0, bist_pattern(memory, 6, 6), {64{1'b1}}, 1'b1);
     bist_idle(1'b1, 2);
     for (int address = 0; address < 8; address++)
-      bist_cycle(1'b1, 3'd1, address, 1'b1, 1'b0, 1'b1, '0, '0, 1'b1);
+      bist_cycle(1'b1, select, address, 1'b1, 1'b0, 1'b1, '0, '0, 1'b1);
     bist_idle(1'b1, 5);
   endtask
 
@@ -1292,6 +1331,7 @@ module sts_che_tb;
     aborted.packet = 8'd0;
     aborted.header = '0;
     aborted.length = 12;
+    aborted.cut_ok = 1'b0;
     expected_frames.push_back(aborted);
     ready_stop_at = words_taken + 11;
     play_stim();
@@ -1337,7 +1377,8 @@ module sts_che_tb;
     bist_idle(1'b1, 4);
     bist_sweep();
     wait (!stim_busy);
-    bist_enable_window();
+    for (int select = 0; select <= 5; select++)
+      bist_enable_window(3'(select));
 
     // leave BIST; a new packet runs as before
     bist_last_valid = 1'b0;
@@ -1360,6 +1401,8 @@ module sts_che_tb;
   task automatic test_backpressure();
     logic [31:0] status;
     int lost_before;
+    int packets;
+    int waited;
 
     // Three packets against two slots with readout_ready low: at least one result is lost.
     load_case("workload");
@@ -1393,6 +1436,44 @@ module sts_che_tb;
     expect_quiet(300);
     $display("backpressure: edges lost %0d of %0d frames", frames_lost - lost_before, frame_total);
     check_counts(32'(frames_lost - lost_before), "COUNTS after edges with backpressure");
+    packets = 3 + stim_packet_syncs;
+
+    // A frame stalled in slot 1 is never claimed: with slot 0 ready, a fourth packet replaces
+    // slot 0 and the stalled frame goes on unharmed.
+    load_case("drift");
+    reg_write(RegCounts, 32'hFFFF_FFFF);
+    apply_regs();
+    lost_before = frames_lost;
+    for (int p = 0; p < 4; p++)
+      expect_case_frames(packets + p);
+    ready_mode = ReadyLow;
+    play_stim();
+    wait_idle("first drift packet");
+    play_stim();
+    wait_idle("second drift packet");
+    ready_stop_at = words_taken + frame_size[0] + 10;
+    ready_mode = ReadyHigh;
+    waited = 0;
+    while (words_taken < ready_stop_at && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (words_taken < ready_stop_at)
+      fail("the first two drift frames did not stream");
+    play_stim();
+    wait_idle("third drift packet");
+    reg_read(RegStatus, status);
+    if (status[4:3] !== 2'b11)
+      fail($sformatf("STATUS %08h: slot 1 streaming and slot 0 ready expected", status));
+    play_stim();
+    wait_idle("fourth drift packet");
+    ready_stop_at = -1;
+    wait_frames(20000);
+    expect_quiet(300);
+    if (frames_lost - lost_before != 1)
+      fail($sformatf("%0d drift frames lost, expected exactly the third", frames_lost - lost_before));
+    reg_expect(RegCounts, 4 * counts_file[0] + 32'h0001_0000, "COUNTS after the frame stalled in slot 1");
+    check_packet_number(packets + 4, "after the frame stalled in slot 1");
   endtask
 
   initial begin
