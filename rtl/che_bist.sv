@@ -2,7 +2,9 @@
 // pins (q1) and broadcast from there, with the memory enable decoded per SRAM
 // port. bist_en runs on through q2, which drives the SRAMs' BIST enable, to
 // q4, and the quiet window holds every SRAM enable low while these stages
-// disagree.
+// disagree. Read data is picked from the wrappers' read registers and
+// registered once more at the bist_rdata port, where it holds until the next
+// read.
 module che_bist (
   input  logic              clk,
   input  logic              rst_n,
@@ -90,49 +92,48 @@ module che_bist (
 
   assign read1 = (sram_bist_men != 8'd0) && sram_bist_ren && !sram_quiet;
 
-  // Read return: SRAM in q1's cycle, read register two cycles later. The
-  // source of bist_rdata is chosen one cycle ahead as a one-hot register,
-  // one copy per 16-bit slice, so the output path is only an AND-OR behind
-  // the read registers.
-  logic            read2;
-  logic [2:0]      select2;
-  logic [3:0][8:0] source;
+  // Read return
+  logic       read2;
+  logic       read3;
+  logic [2:0] select2;
+  logic [7:0] source;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read2 <= 1'b0;
-      source <= {4{9'h100}};
+      read3 <= 1'b0;
     end else begin
       read2 <= read1;
-      source <= {4{read2 ? {1'b0, 8'd1 << select2} : 9'h100}};
+      read3 <= read2;
     end
   end
 
   always_ff @(posedge clk) begin
     select2 <= select1;
+    source <= 8'd1 << select2;
   end
 
-  // The read shows in its own cycle straight from the read registers. The
-  // register after the select keeps it on bist_rdata until the next read.
-  logic [63:0] held;
+  // The read registers stand in the SRAM channels, far from the BIST pins, so
+  // the selected word goes into a register at the port and not straight out.
+  logic [63:0] selected;
 
   always_comb begin
-    for (int b = 0; b < 64; b++) begin
-      bist_rdata[b] = source[b / 16][8] && held[b];
-      for (int m = 0; m < 4; m++) begin
-        bist_rdata[b] = bist_rdata[b] || (source[b / 16][m] && segment_read_data[m][b]);
-      end
+    selected = '0;
+    for (int m = 0; m < 4; m++) begin
+      selected = selected | ({64{source[m]}} & segment_read_data[m]);
     end
-    for (int b = 0; b < 32; b++) begin
-      for (int m = 0; m < 2; m++) begin
-        bist_rdata[b] = bist_rdata[b] || (source[b / 16][4 + m] && combined_read_data_a[m][b]);
-        bist_rdata[b] = bist_rdata[b] || (source[b / 16][6 + m] && combined_read_data_b[m][b]);
-      end
+    for (int m = 0; m < 2; m++) begin
+      selected[31:0] = selected[31:0] | ({32{source[4 + m]}} & combined_read_data_a[m]);
+      selected[31:0] = selected[31:0] | ({32{source[6 + m]}} & combined_read_data_b[m]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    held <= bist_rdata;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_rdata <= 64'd0;
+    end else if (read3) begin
+      bist_rdata <= selected;
+    end
   end
 
 endmodule
