@@ -1,8 +1,9 @@
 // Register file on clk behind the request/acknowledge port on reg_clk.
 // The reg_clk side runs the host handshake and crosses one request bit to
 // clk, where the access is performed on a fresh rise of that bit and answered
-// with an acknowledge and held read data. A reset flag, echoed back from
-// reg_clk, makes an access cut short by a compute reset run once more after it.
+// with an acknowledge and held read data. A compute reset flag, cleared only
+// by an echo from reg_clk, makes an access cut short by a compute reset run
+// once more after it.
 module che_registers (
   input  logic        clk,
   input  logic        rst_n,
@@ -54,39 +55,38 @@ module che_registers (
   logic        request;
   logic        echo;
   logic        acknowledge;
-  logic        reset_flag;
+  logic        reset_done;
   logic [31:0] read_hold;
   logic        ack_seen;
-  logic        reset_seen;
+  logic        reset_done_seen;
   logic        request_seen;
   logic        echo_seen;
 
-  // Both reg_clk copies start at 1 so that a reg_clk reset never shows a
-  // stale low acknowledge or a missed compute reset.
-  che_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_ack_sync (
+  che_sync #(.WIDTH(1)) u_ack_sync (
     .clk   (reg_clk),
     .rst_n (reg_rst_n),
     .d     (acknowledge),
     .q     (ack_seen)
   );
 
-  che_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_reset_flag_sync (
+  // The compute side sends the complement of its reset flag, so that every
+  // crossing flop resets to 0. After a reg_clk reset it reads as a pending
+  // compute reset until the synchronizer has refilled.
+  che_sync #(.WIDTH(1)) u_reset_flag_sync (
     .clk   (reg_clk),
     .rst_n (reg_rst_n),
-    .d     (reset_flag),
-    .q     (reset_seen)
+    .d     (reset_done),
+    .q     (reset_done_seen)
   );
 
-  // The request copy starts high, so a request that was already up when the
-  // compute reset ended is never taken for a new rise.
-  che_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_request_sync (
+  che_sync #(.WIDTH(1)) u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (request),
     .q     (request_seen)
   );
 
-  che_sync #(.WIDTH(1), .RESET_VALUE(1'b0)) u_echo_sync (
+  che_sync #(.WIDTH(1)) u_echo_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (echo),
@@ -103,7 +103,25 @@ module che_registers (
   } port_state_t;
 
   port_state_t port_state;
+  logic        reset_seen;
+  logic [1:0]  sync_filled;
 
+  assign reset_seen = !reset_done_seen;
+
+  // Both synchronizers on reg_clk read 0 after our own reset, which would pass
+  // for a low acknowledge. Drain therefore waits two edges for real samples.
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      sync_filled <= 2'b00;
+    end else begin
+      sync_filled <= {sync_filled[0], 1'b1};
+    end
+  end
+
+  // The echo toggles on every edge that sees the compute reset with the
+  // request low. The compute side counts the toggles rather than taking a
+  // level, because a level left over from an earlier compute reset could
+  // release it before this side has seen the new one.
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       port_state <= PORT_DRAIN;
@@ -111,7 +129,9 @@ module che_registers (
       echo <= 1'b0;
       cfg_ack <= 1'b0;
     end else begin
-      echo <= reset_seen && !request;
+      if (reset_seen && !request) begin
+        echo <= !echo;
+      end
       case (port_state)
         PORT_IDLE: begin
           if (cfg_req && !reset_seen) begin
@@ -141,7 +161,7 @@ module che_registers (
           end
         end
         default: begin
-          if (!ack_seen) begin
+          if (sync_filled[1] && !ack_seen) begin
             cfg_ack <= 1'b0;
             port_state <= PORT_IDLE;
           end
@@ -158,20 +178,33 @@ module che_registers (
   end
 
   // Access on clk
-  logic request_last;
-  logic serve;
+  logic       request_last;
+  logic       echo_last;
+  logic [1:0] echo_count;
+  logic       serve;
 
-  assign serve = request_seen && !request_last && !reset_flag;
+  // A request already up when our reset ends shows as a rise while the flag
+  // is still set, so it is passed over and never served.
+  assign serve = request_seen && !request_last && reset_done;
 
+  // Up to three echo changes after our reset can predate it: the synchronizer
+  // refilling, and two reg_clk edges that acted before they saw the reset.
+  // The flag therefore clears on the fourth change.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reset_flag <= 1'b1;
-      request_last <= 1'b1;
+      reset_done <= 1'b0;
+      echo_last <= 1'b0;
+      echo_count <= 2'd0;
+      request_last <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       request_last <= request_seen;
-      if (echo_seen) begin
-        reset_flag <= 1'b0;
+      echo_last <= echo_seen;
+      if (!reset_done && (echo_seen != echo_last)) begin
+        echo_count <= echo_count + 2'd1;
+        if (echo_count == 2'd3) begin
+          reset_done <= 1'b1;
+        end
       end
       if (serve) begin
         acknowledge <= 1'b1;

@@ -1,7 +1,6 @@
 // Two-flop synchronizer
 module che_sync #(
-  parameter int WIDTH = 1,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter int WIDTH = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,8 +12,8 @@ module che_sync #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      meta <= RESET_VALUE;
-      q    <= RESET_VALUE;
+      meta <= '0;
+      q    <= '0;
     end else begin
       meta <= d;
       q    <= meta;
