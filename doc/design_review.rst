@@ -63,8 +63,10 @@ the plan as it then stood.
 Case Severity Failing case                                     Fix, or reason for none                          Covered by
 ==== ======== ================================================ ================================================ ==========================
 R1   serious  A compute reset during an access either hangs    The compute side holds its reset flag until the  ``reset_compute``
-              the port (a held request is never served) or     ``reg_clk`` side echoes it; the ``reg_clk`` side
-              serves an acknowledged access twice.             lowers its request and retries only an access
+              the port (a held request is never served) or     ``reg_clk`` side echoes it with a toggling echo
+              serves an acknowledged access twice.             (a level echo left over from an earlier reset
+                                                               could clear a later flag); the ``reg_clk`` side
+                                                               lowers its request and retries only an access
                                                                that was not acknowledged.
 R2   serious  A view written with late derates launches the    For hold across a seam, the row derates the      not built yet: the row
               seam path 135 to 270 ps late, so hold looks      copies' delay arcs by the early-to-late ratio    check on routed views

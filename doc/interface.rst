@@ -120,9 +120,11 @@ An access runs as a four-phase handshake on ``reg_clk``:
    cycle after it sees ``cfg_ack`` low.
 
 An access takes about four ``clk`` cycles and six ``reg_clk`` cycles from
-``cfg_req`` to ``cfg_ack``. ``cfg_ack`` stays low while the compute side is
-in reset, and an access is performed exactly once whatever reset of one
-domain alone happens during it (section Resets).
+``cfg_req`` to ``cfg_ack``. ``cfg_ack`` never rises for an access that the
+compute side has not performed, and an access is performed exactly once
+whatever reset of one domain alone happens during it (section Resets in the
+specification). After a compute reset the retried access takes up to about
+340 ns from the end of the reset to ``cfg_ack``.
 
 SRAM BIST
 ~~~~~~~~~

@@ -469,7 +469,8 @@ retry        request low; once no compute reset is seen and the
 done         ``cfg_ack`` 1; when ``cfg_req`` falls, lower the request and
              go to drain
 drain        ``cfg_ack`` 1 until the synchronized acknowledge is low, then
-             ``cfg_ack`` 0 and idle
+             ``cfg_ack`` 0 and idle (after ``reg_rst_n``, drain starts
+             with ``cfg_ack`` at 0)
 ============ ============================================================
 
 The compute side performs an access when the synchronized request rises,
@@ -492,21 +493,34 @@ Reset alone    What happens
                An access whose ``cfg_ack`` has not risen is retried and
                performed once after the reset; one whose ``cfg_ack`` has
                risen completes normally.
-``reg_rst_n``  The ``reg_clk`` side returns to drain, so it waits until the
-               compute side has lowered its acknowledge before it takes a
-               new request. The host is reset with it, so an access in
+``reg_rst_n``  The ``reg_clk`` side returns to drain with ``cfg_ack`` at 0, so
+               it waits until its synchronizers have refilled (two
+               ``reg_clk`` edges) and the compute side's acknowledge is seen
+               low before it takes a new request. The host is reset with it, so an access in
                flight is abandoned; a write may or may not have been
                performed. The compute side, its configuration and its
                packet are untouched.
 ============== ===============================================================
 
 The compute side keeps a reset flag that is set by ``rst_n`` and crosses to
-``reg_clk``. It stays set until the ``reg_clk`` side has seen it, has lowered
-its request, and returns an echo through a second ``che_sync``. A reset
-pulse shorter than a ``reg_clk`` cycle is therefore never missed. While the
-flag is set the compute side serves no request, and ``cfg_ack`` stays low.
-Because the request is lowered before the echo is given, the compute side
-sees a fresh rise for the retried access and never serves an old one twice.
+``reg_clk`` as its inverse (``reset_done``, so that every synchronizer
+resets to 0). It stays set until the ``reg_clk`` side has seen it with its
+request low and has answered through a second ``che_sync`` with an echo
+that toggles on every ``reg_clk`` edge that sees the flag. The flag clears
+on the fourth change of the echo. A level echo would not do, because one
+left over from an earlier compute reset could clear the flag of a second
+reset that the ``reg_clk`` side had not seen yet, and the access would then
+be served and retried. A reset pulse shorter than a ``reg_clk`` cycle is
+never missed. While the flag is set the compute side serves no request.
+Because the request is lowered before the echo starts, the compute side sees
+a fresh rise for the retried access and never serves an old one twice. A
+request that was already high when the compute reset ended shows as a rise
+while the flag is still set, so it is skipped.
+
+An access that the compute side performed before a compute reset can still
+have its acknowledge in the synchronizer, so ``cfg_ack`` may rise for it
+while that reset is in progress. ``cfg_ack`` never rises for an access that
+was not performed.
 
 Each domain's reset is asserted asynchronously and released through
 ``che_reset_sync`` in its own domain, which is bypassed while ``test_mode``
