@@ -162,14 +162,14 @@ Each run is selected by ``+test=NAME``.
        around a fall and a rise of ``bist_en``. Then a fourth packet.
      - The offered word stays until taken, then the aborted frame word
        follows with ``readout_last`` and no other word appears during BIST.
-       ``STATUS`` shows BIST and empty slots. Read data three cycles after
+       ``STATUS`` shows BIST and empty slots. Read data four cycles after
        each read, bits 63 to 32 at 0 for the combined SRAMs, ports A and B
        of one SRAM see the same words, address bit 8 is ignored there, and
        ``bist_rdata`` holds in cycles without a read. No access without
        ``bist_men``. On each of the six SRAMs, an access in the cycle of the
        rise or the two after it is not performed, and the one in the cycle
-       before the fall is. The fourth packet matches the model with packet
-       number 3.
+       before the fall is, also when ``bist_en`` is low for a single cycle.
+       The fourth packet matches the model with packet number 3.
      - Specification: BIST, Memories. Interface: SRAM BIST. Review E1, R4.
    * - ``backpressure``
      - The workload case with ``readout_ready`` at 0 until all three packets

@@ -572,7 +572,7 @@ module sts_che_tb;
       readout_ready = 1'b0;
   end
 
-  // pass-through: east_ is west_ registered once, in and out of reset
+  // east_ follows west_ one cycle later, also in reset
   logic [3:0] west_sampled = '0;
 
   always @(posedge clk)
@@ -625,7 +625,7 @@ module sts_che_tb;
     access_abandoned = 1'b0;
     read_data = '0;
 
-    // four-phase: a new request only after cfg_ack has been seen low
+    // new request only after cfg_ack was seen low
     if (!at_once) begin
       guard = 0;
       do begin
@@ -1124,7 +1124,7 @@ module sts_che_tb;
     if (value[7:0] == 0 || value[15:8] == 0 || value[15:8] > value[7:0] || value[31:16] != 0)
       fail($sformatf("LATENCY %08h after the short packets", value));
 
-    // RW1C: a field is cleared when its write bits are not all 0
+    // RW1C clears each field whose write bits are not all 0
     reg_write(RegCounts, 32'h0000_0000);
     reg_expect(RegCounts, 32'h0100_0202, "COUNTS after writing 0");
     reg_write(RegCounts, 32'h0000_0100);
@@ -1182,8 +1182,8 @@ module sts_che_tb;
 
   // BIST port
   logic [63:0] bist_model [6][512];
-  logic [63:0] bist_due_value [4];
-  bit bist_due [4] = '{default: 1'b0};
+  logic [63:0] bist_due_value [5];
+  bit bist_due [5] = '{default: 1'b0};
   logic [63:0] bist_last = '0;
   bit bist_last_valid = 1'b0;
   int bist_step = 0;
@@ -1199,7 +1199,7 @@ module sts_che_tb;
   endfunction
 
   // One cycle of the BIST port. The read data of a read requested in cycle t is checked in
-  // cycle t + 3, and bist_rdata must hold in every other cycle.
+  // cycle t + 4, and bist_rdata must hold in every other cycle.
   task automatic bist_cycle(input bit enable, input logic [2:0] select, input int address, input bit men,
                             input bit wen, input bit ren, input logic [63:0] data, input logic [63:0] mask,
                             input bit performed);
@@ -1209,10 +1209,10 @@ module sts_che_tb;
     logic [63:0] width_mask;
 
     @(negedge clk);
-    slot = bist_step % 4;
+    slot = bist_step % 5;
     if (bist_due[slot]) begin
       if (bist_rdata !== bist_due_value[slot])
-        fail($sformatf("bist_rdata %016h three cycles after a read, expected %016h", bist_rdata, bist_due_value[slot]));
+        fail($sformatf("bist_rdata %016h four cycles after a read, expected %016h", bist_rdata, bist_due_value[slot]));
       bist_last = bist_due_value[slot];
       bist_last_valid = 1'b1;
       bist_due[slot] = 1'b0;
@@ -1234,8 +1234,8 @@ module sts_che_tb;
     if (performed && men && wen)
       bist_model[memory][word] = (bist_model[memory][word] & ~mask | data & mask) & width_mask;
     if (performed && men && ren && !wen) begin
-      bist_due[(bist_step + 3) % 4] = 1'b1;
-      bist_due_value[(bist_step + 3) % 4] = bist_model[memory][word];
+      bist_due[(bist_step + 4) % 5] = 1'b1;
+      bist_due_value[(bist_step + 4) % 5] = bist_model[memory][word];
     end
     bist_step++;
   endtask
@@ -1283,7 +1283,7 @@ module sts_che_tb;
           bist_idle(1'b1, 1 + address % 3);
       end
     end
-    bist_idle(1'b1, 4);
+    bist_idle(1'b1, 5);
 
     // no access without bist_men
     bist_cycle(1'b1, 3'd2, 5, 1'b0, 1'b1, 1'b0, 64'h0123_4567_89AB_CDEF, {64{1'b1}}, 1'b0);
@@ -1310,9 +1310,22 @@ module sts_che_tb;
     bist_cycle(1'b1, select, 5, 1'b1, 1'b1, 1'b0, bist_pattern(memory, 5, 6), {64{1'b1}}, 1'b0);
     bist_cycle(1'b1, select, 6, 1'b1, 1'b1, 1'b0, bist_pattern(memory, 6, 6), {64{1'b1}}, 1'b1);
     bist_idle(1'b1, 2);
-    for (int address = 0; address < 8; address++)
+
+    // a single low cycle of bist_en closes the enables for as long as a full change does
+    for (int address = 8; address < 16; address++)
+      bist_cycle(1'b1, select, address, 1'b1, 1'b1, 1'b0, bist_pattern(memory, address, 5), {64{1'b1}}, 1'b1);
+    bist_idle(1'b1, 2);
+    bist_cycle(1'b1, select, 8, 1'b1, 1'b1, 1'b0, bist_pattern(memory, 8, 6), {64{1'b1}}, 1'b1);
+    bist_cycle(1'b0, select, 9, 1'b1, 1'b1, 1'b0, bist_pattern(memory, 9, 6), {64{1'b1}}, 1'b0);
+    bist_cycle(1'b1, select, 10, 1'b1, 1'b1, 1'b0, bist_pattern(memory, 10, 6), {64{1'b1}}, 1'b0);
+    bist_cycle(1'b1, select, 11, 1'b1, 1'b1, 1'b0, bist_pattern(memory, 11, 6), {64{1'b1}}, 1'b0);
+    bist_cycle(1'b1, select, 12, 1'b1, 1'b1, 1'b0, bist_pattern(memory, 12, 6), {64{1'b1}}, 1'b0);
+    bist_cycle(1'b1, select, 13, 1'b1, 1'b1, 1'b0, bist_pattern(memory, 13, 6), {64{1'b1}}, 1'b1);
+    bist_idle(1'b1, 2);
+
+    for (int address = 0; address < 16; address++)
       bist_cycle(1'b1, select, address, 1'b1, 1'b0, 1'b1, '0, '0, 1'b1);
-    bist_idle(1'b1, 5);
+    bist_idle(1'b1, 6);
   endtask
 
   task automatic test_bist();
@@ -1325,7 +1338,7 @@ module sts_che_tb;
     apply_regs();
     lossy = 1'b0;
 
-    // packet 0: its frame stops with word 11 on offer
+    // packet 0 stalls with word 11 on offer
     aborted.kind = ExpectAbort;
     aborted.index = 0;
     aborted.packet = 8'd0;
@@ -1380,7 +1393,7 @@ module sts_che_tb;
     for (int select = 0; select <= 5; select++)
       bist_enable_window(3'(select));
 
-    // leave BIST; a new packet runs as before
+    // leave BIST, then a new packet
     bist_last_valid = 1'b0;
     bist_idle(1'b0, 8);
     reg_read(RegStatus, status);
