@@ -123,13 +123,18 @@ Each run is selected by ``+test=NAME``.
        than a ``reg_clk`` cycle) during a packet, during a write and during a
        read whose ``cfg_ack`` has not risen, and while a frame is being read
        out with ``readout_ready`` toggling. Each reset ends on a ``reg_clk``
-       edge and an access starts in the next cycle.
+       edge and an access starts in the next cycle. Then twenty resets swept
+       across a write in 8 ns steps, from before the compute side can see
+       the request until after ``cfg_ack`` has risen.
      - ``cfg_ack`` stays 0 through each reset. The write in flight is
        performed after the reset and the read in flight returns the value
        after the reset (``SEGMENTS`` reads 64). ``CONTROL`` reads 0 after
        every reset, and a packet sync with enable at 0 starts nothing. The
-       frame in progress ends without ``readout_last``. After enable is
-       written again, a new packet matches the model with packet number 0.
+       frame in progress ends without ``readout_last``. In the sweep, each
+       write completes once and leaves either its value (retried) or the
+       reset value (performed, then reset), and the next read returns its
+       own register. After enable is written again, a new packet matches the
+       model with packet number 0.
      - Specification: Resets, Registers and the handshake. Review E2, E3,
        R1.
    * - ``reset_register``
@@ -223,9 +228,6 @@ Not covered
 
 The bench never drives ``test_mode`` or ``scan_en``, so scan is left to the
 scan shift simulation. Gate-level runs, coverage and mutants are judged by
-the sign-off. The compute reset during an access is only applied before
-the compute side can have acknowledged, because a reset while the
-acknowledge is still crossing to ``reg_clk`` has no single outcome in the
-specification. The ``COUNTS`` rule that an increment in the cycle of a
+the sign-off. The ``COUNTS`` rule that an increment in the cycle of a
 clearing write is lost is not checked, because the register port cannot
 place a write in a chosen ``clk`` cycle.

@@ -725,20 +725,25 @@ module sts_che_tb;
   endtask
 
   // Compute reset that ends on a reg_clk falling edge, so that the caller can start an access in
-  // the first reg_clk cycle after it. cfg_ack is checked on every clk edge meanwhile.
-  task automatic compute_reset(input real low_ns);
+  // the first reg_clk cycle after it. Where no access can have been performed, cfg_ack is
+  // checked on every clk edge meanwhile.
+  bit reset_busy = 1'b0;
+
+  task automatic compute_reset(input real low_ns, input bit ack_low);
     realtime start;
+    reset_busy = 1'b1;
     rst_n = 1'b0;
     start = $realtime;
     while ($realtime - start < low_ns) begin
       @(negedge clk);
-      if (cfg_ack !== 1'b0)
+      if (ack_low && cfg_ack !== 1'b0)
         fail("cfg_ack high during the compute reset");
     end
     @(negedge reg_clk);
-    if (cfg_ack !== 1'b0)
+    if (ack_low && cfg_ack !== 1'b0)
       fail("cfg_ack high during the compute reset");
     rst_n = 1'b1;
+    reset_busy = 1'b0;
   endtask
 
   task automatic start_bench();
@@ -896,7 +901,7 @@ module sts_che_tb;
     @(negedge reg_clk);
     #(reg_clk_period - 18.0);
     expected_frames.delete();
-    compute_reset(0.0);
+    compute_reset(0.0, 1'b1);
     reg_access(1'b0, RegControl, 32'hFFFF_FFFF, 1'b1, value);
     if (value !== 32'h0)
       fail($sformatf("CONTROL reads %08h in the first access after the compute reset, expected 0", value));
@@ -917,7 +922,7 @@ module sts_che_tb;
         wait (cfg_req === 1'b1);
         @(posedge reg_clk);
         #2.0;
-        compute_reset(20 * clk_period);
+        compute_reset(20 * clk_period, 1'b1);
       end
     join_none
     reg_write(RegThresholdA, threshold);
@@ -930,7 +935,7 @@ module sts_che_tb;
         wait (cfg_req === 1'b1);
         @(posedge reg_clk);
         #2.0;
-        compute_reset(12 * clk_period);
+        compute_reset(12 * clk_period, 1'b1);
       end
     join_none
     reg_read(RegSegments, value);
@@ -958,7 +963,7 @@ module sts_che_tb;
     end
     expected_frames.delete();
     partial_frames = 0;
-    compute_reset(10 * clk_period);
+    compute_reset(10 * clk_period, 1'b1);
     reg_access(1'b0, RegStatus, 32'hFFFF_FFFF, 1'b1, value);
     if (value !== 32'h0)
       fail($sformatf("STATUS reads %08h in the first access after the compute reset, expected 0", value));
@@ -968,6 +973,26 @@ module sts_che_tb;
     reg_expect(RegControl, 32'h0, "CONTROL after the compute reset");
     wait (!stim_busy);
     expect_quiet(200);
+
+    // Compute resets swept across a write in 8 ns steps. A write performed before the reset is
+    // undone by it and one not yet performed is retried, so either value may remain, but the
+    // access completes once and the next read gets its own data.
+    for (int step = 0; step < 20; step++) begin
+      fork
+        begin
+          wait (cfg_req === 1'b1);
+          @(posedge reg_clk);
+          #(2.0 + 8.0 * step);
+          compute_reset(6 * clk_period, 1'b0);
+        end
+      join_none
+      reg_write(RegThresholdB, 32'h0000_1234);
+      wait (!reset_busy);
+      reg_read(RegThresholdB, value);
+      if (value !== 32'h0000_1234 && value !== 32'h0)
+        fail($sformatf("THRESHOLD_B reads %08h after a compute reset %0d ns into its write", value, 2 + 8 * step));
+      reg_expect(RegLoop, 32'h0000_0301, "read after a compute reset across a write");
+    end
 
     // a new packet after enabling again
     reg_write(RegCounts, 32'hFFFF_FFFF);
