@@ -207,7 +207,7 @@ Index Name         Type Fields
 0x04  THRESHOLD_B  RW   [15:0] threshold 3, reset 0
 0x05  LOOP         RW   [3:0] phase gain shift k1, reset 1; [11:8] drift gain
                         shift k2, reset 3
-0x06  STATUS       RO   [0] packet in progress; [1] integrity pass running;
+0x06  STATUS       RO   [0] packet in progress (segments or integrity); [1] integrity pass running;
                         [2] BIST owns the SRAMs; [3] result slot 0 holds a
                         frame; [4] result slot 1 holds a frame;
                         [15:8] next packet number

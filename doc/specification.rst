@@ -407,8 +407,10 @@ Result slots
 
 Each slot is empty, filling, ready or streaming. A packet claims a slot when
 the update of its last segment starts: an empty slot if there is one (slot 0
-first), else the ready one, whose frame is then lost and counted, and the
-overrun bit is set in the next frame header. A streaming slot is never
+first), else a ready one, whose frame is then lost and counted, and the
+overrun bit is set in the next frame header. Both slots are ready at once
+only in the cycle before the readout starts one of them, and which of the
+two is then replaced is free. A streaming slot is never
 claimed. The claimed slot is filling until its frame is released, then
 ready. The readout streams ready slots oldest first. A dropped or aborted
 packet returns its filling slot to empty.
