@@ -132,7 +132,7 @@ model-check:
 	python3 -m pytest -q -p no:cacheprovider model
 
 signoff-function:
-	signoff run signoff/sts_che.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function_sts_che
+	signoff run signoff/sts_che.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_sts_che
 
 signoff-function-row:
 	signoff run signoff/sts_che_row.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_sts_che_row
