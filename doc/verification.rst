@@ -211,6 +211,125 @@ copy 0 and the four sample buses in the same cycle. The bench checks:
 
 Each copy has the readout and handshake assertions of the top-level bench.
 
+Reset state
+-----------
+
+``tb/reset_state_tb.sv`` runs the RTL with four-state values, so every flop
+starts unknown (X) and only the resets can bring the design to a known
+state. It uses the same SRAM and clock-gate models as the bench. Every
+input is driven to a known value from time 0: ``readout_ready`` at 1 and
+all other inputs at 0. Both resets are asserted at 1 ns, before the first
+clock edge, held for four ``reg_clk`` cycles and released on a falling edge
+of their own clock, so ``rst_n`` is low for 15 ``clk`` cycles. The run then
+idles for 300 ``clk`` cycles, reads ``ID`` through the register port, and
+idles for 100 more.
+
+We count as control outputs the pins that a receiver acts on in every cycle
+without a qualifier. Each is sampled on both edges of its own clock and must
+be 0 or 1 from the point given below.
+
+====================== ============================ ===============================
+Output                 Checked from                 Reason
+====================== ============================ ===============================
+``readout_valid``,     third ``clk`` edge after     they qualify ``readout_data``
+``readout_last``       ``rst_n`` rises
+``cfg_ack``            third ``reg_clk`` edge after it ends the host handshake
+                       ``reg_rst_n`` rises
+``east_polarity``,     first ``clk`` edge           pass-through without reset,
+``east_pulse``,                                     known one cycle after ``west_``
+``east_segment_sync``,
+``east_packet_sync``
+``scan_out``           first ``clk`` edge           tied to 0 in the RTL
+====================== ============================ ===============================
+
+The data outputs are not counted, because a receiver reads each of them only
+under its qualifier. ``readout_data`` has no reset and stays unknown until
+the first word is offered, so it is checked only while ``readout_valid`` is
+1, which never happens in this run. ``cfg_rdata`` is unknown until the first
+read. It is checked while ``cfg_ack`` answers the read and must then equal
+0x43484501. ``bist_rdata`` is reset to 0 in the RTL, but the interface gives
+it no value before the first BIST read, so it is only reported. The log
+counts the unknown bits of all three after the resets, after the idle phase
+and at the end.
+
+The RTL assertions stay on, and one that fails ends the run with a
+simulator error. A run passes when the simulator exits with 0, reports no
+error, and the last line of the log is ``RESET STATE PASS``.
+
+================= =============== ================
+Output            Unknown samples First known (ns)
+================= =============== ================
+``readout_valid`` 0               4.006
+``readout_last``  0               4.006
+``cfg_ack``       0               21.701
+``east_*``        0               8.012
+``scan_out``      0               4.006
+================= =============== ================
+
+The run covers 448 ``clk`` and 138 ``reg_clk`` cycles, of which about 430
+``clk`` cycles lie inside the checked window, and takes well under a
+second. The read is acknowledged four ``reg_clk`` cycles after the request,
+with the right value. No assertion fired. The same bench was also run by
+hand from random two-state starting values (seeds 1 to 8), with the resets
+asserted at 1 ns or held low from time 0, and no output was unknown and no
+assertion fired there either. The target does not repeat those runs.
+
+The run leaves out everything but idle inputs and one read: packets, BIST,
+scan, a reset of one domain alone and unknown values on the inputs. It runs
+the RTL only, and a glitch between two clock edges is not seen.
+
+Scan shift
+----------
+
+``tb/scan_shift_tb.sv`` shifts through all eight chains of the final netlist
+(``build/sts_che/final.v``) at gate level. The cells are the kit's Verilog
+models without their specify blocks, and the SRAMs are the kit's models
+with ``FUNCTIONAL``. The bench reads the chain list that the stitch stage
+writes (``build/sts_che/scan_chains.txt``), which gives each chain's index,
+clock and length in flops, followed by its flops from ``scan_in`` to
+``scan_out``. Only the header lines are used, and they must put chains 0 to
+6 on ``clk`` and chain 7 on ``reg_clk``.
+
+Both clocks run at 20 ns and in phase, and ``test_mode`` and ``scan_en`` are
+1 throughout. Both resets are held low for the first three cycles and then
+released, so the flops with a reset start at 0 and the others start
+unknown. All chains shift together for twice the longest chain plus 16
+cycles.
+
+Chain c gets an 8-bit marker ``1110`` followed by c in three bits and a 0,
+then ``0011`` repeated. Three ones in a row occur only in the marker, so a
+chain that is short or long by any count, or a ``scan_out`` that carries
+another chain, fails the comparison. Bit m is driven before rising edge m.
+A chain of length L must therefore show bit m - L on its ``scan_out`` at the
+falling edge before rising edge m, for every m from L on. Any mismatch or
+unknown value there fails the run. For a failing chain the log gives the
+delay at which the bits seen match the pattern, or -1 when none does.
+
+On the final netlist all eight chains pass:
+
+====== ======= ====== ========== ============
+Chain  Clock   Length Seen after Bits checked
+====== ======= ====== ========== ============
+0      clk     807    807        825
+1 to 6 clk     808    808        824 each
+7      reg_clk 46     46         1,586
+====== ======= ====== ========== ============
+
+The run takes 1,632 shift cycles and about a second. While the bench was
+written, two broken copies of the netlist were run. In one, the scan data
+pin of flop 400 of chain 3 was tied to 0, and chain 3 failed with no
+matching delay. In the other, flop 299 of chain 5 was bypassed, and chain 5
+was seen after 807 cycles instead of 808. Both runs failed.
+
+The run checks the count of flops in each chain and the wiring from pin to
+pin, not the order of flops within a chain, so two flops swapped within one
+chain would pass. Both clocks run together, so a flop clocked from the
+other domain would pass too. It does not cover capture cycles (``scan_en``
+at 0), the entry into and exit from test mode, or timing, since every cell
+has zero delay and the hold of the chains is left to the sign-off timing.
+A netlist with a clock tree can race in a zero-delay run. None did here,
+and a race would show as a short chain.
+
 Running
 -------
 
@@ -223,11 +342,16 @@ defined, and a behavioural model of the clock-gate cell
 because the sign-off brings its own cell models. Runs that fail on the
 current RTL are listed in ``tb/pending``.
 
+``make -f tb/bench.mk reset-state`` and ``make -f tb/bench.mk scan-shift``
+run the two checks above, with logs in ``build/verif/``. The scan shift
+takes another netlist and chain list through ``SCAN_NETLIST`` and
+``SCAN_CHAIN_LIST``, and it fails when either file is missing.
+
 Not covered
 -----------
 
 The bench never drives ``test_mode`` or ``scan_en``, so scan is left to the
-scan shift simulation. Gate-level runs, coverage and mutants are judged by
-the sign-off. The ``COUNTS`` rule that an increment in the cycle of a
-clearing write is lost is not checked, because the register port cannot
-place a write in a chosen ``clk`` cycle.
+scan shift simulation. The bench runs no netlist, and coverage and mutants
+are judged by the sign-off. The ``COUNTS`` rule that an increment in the
+cycle of a clearing write is lost is not checked, because the register port
+cannot place a write in a chosen ``clk`` cycle.

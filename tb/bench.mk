@@ -62,3 +62,44 @@ bench: $(BENCH_OUT)/top/sts_che_tb
 
 bench-row: $(BENCH_OUT)/row/sts_che_row_tb
 	$(call bench_runs,$<,$(BENCH_ROW_TESTS))
+
+# Four-state reset check on the RTL and scan shift on the stitched netlist
+include tools/sim.mk
+
+VERIF_OUT := build/verif
+SCAN_NETLIST ?= build/sts_che/final.v
+SCAN_CHAIN_LIST ?= build/sts_che/scan_chains.txt
+
+CELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+GATE_MODELS := $(CELL_VERILOG)/sg13g2_stdcell.v $(CELL_VERILOG)/sg13g2_udp.v $(filter $(BENCH_SRAM)/%,$(BENCH_MODELS))
+
+# A run passes when the simulator exits 0, reports no error, and the last
+# line of the log is NAME PASS.
+define verif_run
+	@mkdir -p $(VERIF_OUT)
+	@start=$$(date +%s.%N); \
+	$(1) > $(2) 2>&1; \
+	code=$$?; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	grep -v -E '$(SIM_REPORT_DETAIL)' $(2) || true; \
+	verdict=$$(grep -v '^ *$$' $(2) | tail -n 1); \
+	if [ $$code -eq 0 ] && [ "$$verdict" = "$(3) PASS" ] && ! grep -q -E '$(SIM_ERROR_PATTERN)' $(2); then \
+	  printf '%s pass %.2f s\n' '$(3)' $$seconds; \
+	else \
+	  printf '%s FAIL %.2f s, exit %d, log %s\n' '$(3)' $$seconds $$code $(2); \
+	  exit 1; \
+	fi
+endef
+
+.PHONY: reset-state scan-shift
+
+reset-state: tb/reset_state_tb.sv $(BENCH_RTL) $(BENCH_MODELS)
+	$(call verif_run,$(call sim_rtl,reset_state_tb,$^),$(VERIF_OUT)/reset_state.log,RESET STATE)
+
+# The check fails when the netlist or the chain list is missing, so that a
+# layout without chains never passes it.
+scan-shift: tb/scan_shift_tb.sv
+	@for file in $(SCAN_NETLIST) $(SCAN_CHAIN_LIST); do \
+	  test -f $$file || { echo "SCAN SHIFT FAIL $$file does not exist"; exit 1; }; \
+	done
+	$(call verif_run,$(call sim_gates,scan_shift_tb,$< $(SCAN_NETLIST) $(GATE_MODELS),+chains=$(SCAN_CHAIN_LIST)),$(VERIF_OUT)/scan_shift.log,SCAN SHIFT)
