@@ -157,3 +157,92 @@ ci:
 	test $$failed -eq 0
 
 FORCE:
+
+# Hand-off views of sts_che, the row of four copies and its seam timing
+# check, outside CI
+VIEWS_OUT = build/views
+HANDOFF_OUT = build/handoff
+ROW_CHECK_OUT = $(ROW_OUT)/check
+ROW_THREADS = 4
+RUN_ROW_LAYOUT = $(LAYOUT_TOOL) -no_init -no_splash -threads $(ROW_THREADS) -exit
+VIEW_SOURCE ?= $(OUT)/final.def
+VIEW_CORNERS = slow typical fast
+export VIEWS_OUT
+
+# Library corner of each role. The kit's SRAM views stop at -55 C, not -40 C.
+CORNER_slow = slow_1p08V_125C
+CORNER_typical = typ_1p20V_25C
+CORNER_fast = fast_1p32V_m40C
+SRAM_CORNER_slow = slow_1p08V_125C
+SRAM_CORNER_typical = typ_1p20V_25C
+SRAM_CORNER_fast = fast_1p32V_m55C
+corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER_$(1)).lib \
+    $(foreach macro,$(SRAM_MACROS),$(KIT_SRAM)/lib/$(macro)_$(SRAM_CORNER_$(1)).lib)
+
+.PHONY: views row check-row handoff
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/sts_che_$(corner).lib) $(VIEWS_OUT)/sts_che.lef
+	python3 flow/check_views.py $(foreach corner,$(VIEW_CORNERS),--$(corner) $(VIEWS_OUT)/sts_che_$(corner).lib)
+
+# The views' constraints are the functional ones without driving cells,
+# which the model writer would count into every arc.
+$(VIEWS_OUT)/sts_che_views.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	{ echo "# Generated from $< without its driving cells"; grep -v '^set_driving_cell' $<; } > $@
+
+# One session for each corner. The flow platform has one set of extraction
+# rules, so every corner is extracted with it.
+$(VIEWS_OUT)/sts_che_%.lib: $(VIEW_SOURCE) $(VIEWS_OUT)/sts_che_views.sdc flow/view_lib.tcl
+	VIEW_CORNER=$* VIEW_LIB_FILES="$(call corner_libs,$*)" VIEW_RULES=$(RCX_RULES) VIEW_DEF=$(VIEW_SOURCE) \
+	    VIEW_SDC=$(VIEWS_OUT)/sts_che_views.sdc $(RUN_ROW_LAYOUT) flow/view_lib.tcl > $(VIEWS_OUT)/sts_che_$*.log 2>&1 || \
+	    { tail -20 $(VIEWS_OUT)/sts_che_$*.log; exit 1; }
+	grep -E '^(parasitics|clock-to-output)' $(VIEWS_OUT)/sts_che_$*.log
+
+$(VIEWS_OUT)/sts_che_%.spef: $(VIEWS_OUT)/sts_che_%.lib ;
+
+$(VIEWS_OUT)/sts_che.lef: $(VIEW_SOURCE) flow/view_lef.tcl
+	@mkdir -p $(@D)
+	VIEW_DEF=$(VIEW_SOURCE) $(RUN_ROW_LAYOUT) flow/view_lef.tcl > $(VIEWS_OUT)/sts_che_lef.log 2>&1 || \
+	    { tail -20 $(VIEWS_OUT)/sts_che_lef.log; exit 1; }
+
+# The row: DEF from the copies' abstract, GDS from their layout
+row: $(ROW_OUT)/final.def $(ROW_OUT)/final.gds
+
+$(ROW_OUT)/final.def: $(VIEWS_OUT)/sts_che.lef $(ROW_OUT)/synth.v flow/row.tcl
+	ROW_MACRO_LEF=$< ROW_NETLIST=$(ROW_OUT)/synth.v $(RUN_ROW_LAYOUT) flow/row.tcl > $(ROW_OUT)/row.log 2>&1 || \
+	    { tail -20 $(ROW_OUT)/row.log; exit 1; }
+	cat $(ROW_OUT)/seams.txt
+
+$(ROW_OUT)/final.gds: $(ROW_OUT)/final.def $(OUT)/final.gds flow/gds.py flow/check_seams.py
+	OUT=$(ROW_OUT) DESIGN_NAME=sts_che_row MACRO_LEFS=$(abspath $(VIEWS_OUT)/sts_che.lef) GDS_FILES=$(abspath $(OUT)/final.gds) \
+	    $(PYTHON_EXE) flow/gds.py > $(ROW_OUT)/gds.log 2>&1 || { tail -20 $(ROW_OUT)/gds.log; exit 1; }
+	$(PYTHON_EXE) flow/check_seams.py $@ --copy sts_che --top sts_che_row
+
+# Seam paths at each corner, from the views and flat from the copies'
+# netlist and parasitics
+check-row: $(foreach corner,$(VIEW_CORNERS),$(ROW_CHECK_OUT)/views_$(corner).tsv $(ROW_CHECK_OUT)/flat_$(corner).tsv)
+	python3 flow/check_row.py $(ROW_CHECK_OUT) --corners $(VIEW_CORNERS) | tee $(ROW_CHECK_OUT)/summary.txt
+
+$(ROW_CHECK_OUT)/views_%.tsv: $(VIEWS_OUT)/sts_che_%.lib $(ROW_OUT)/synth.v $(ROW_SDC_FUNC) flow/check_row.tcl
+	@mkdir -p $(@D)
+	ROW_CORNER=$* ROW_METHOD=views ROW_LIB_FILES="$(call corner_libs,$*)" ROW_VIEW=$< ROW_NETLIST=$(ROW_OUT)/synth.v \
+	    ROW_SDC=$(ROW_SDC_FUNC) ROW_CHECK_OUT=$(ROW_CHECK_OUT) $(RUN_ROW_LAYOUT) flow/check_row.tcl > $(ROW_CHECK_OUT)/views_$*.log 2>&1 || \
+	    { tail -20 $(ROW_CHECK_OUT)/views_$*.log; exit 1; }
+
+$(ROW_CHECK_OUT)/flat_%.tsv: $(VIEWS_OUT)/sts_che_%.spef $(OUT)/final.v $(ROW_OUT)/synth.v $(ROW_SDC_FUNC) flow/check_row.tcl
+	@mkdir -p $(@D)
+	ROW_CORNER=$* ROW_METHOD=flat ROW_LIB_FILES="$(call corner_libs,$*)" COPY_NETLIST=$(OUT)/final.v COPY_SPEF=$< \
+	    ROW_NETLIST=$(ROW_OUT)/synth.v ROW_SDC=$(ROW_SDC_FUNC) ROW_CHECK_OUT=$(ROW_CHECK_OUT) \
+	    $(RUN_ROW_LAYOUT) flow/check_row.tcl > $(ROW_CHECK_OUT)/flat_$*.log 2>&1 || \
+	    { tail -20 $(ROW_CHECK_OUT)/flat_$*.log; exit 1; }
+
+# What chip integration receives, with Liberty and SPEF named by corner
+handoff: views
+	rm -rf $(HANDOFF_OUT)
+	mkdir -p $(HANDOFF_OUT)
+	cp $(OUT)/final.gds $(HANDOFF_OUT)/sts_che.gds
+	cp $(OUT)/final.v $(HANDOFF_OUT)/sts_che.v
+	cp $(VIEWS_OUT)/sts_che.lef $(HANDOFF_OUT)/sts_che.lef
+	cp $(SDC_FUNC) $(HANDOFF_OUT)/sts_che_func.sdc
+	$(foreach corner,$(VIEW_CORNERS),cp $(VIEWS_OUT)/sts_che_$(corner).lib $(HANDOFF_OUT)/sts_che_$(CORNER_$(corner)).lib;)
+	$(foreach corner,$(VIEW_CORNERS),cp $(VIEWS_OUT)/sts_che_$(corner).spef $(HANDOFF_OUT)/sts_che_$(CORNER_$(corner)).spef;)
+	cd $(HANDOFF_OUT) && sha256sum * > SHA256SUMS && cat SHA256SUMS

@@ -10,9 +10,12 @@ synth = "build/sts_che_row/synth.v"
 def = "build/sts_che_row/final.def"
 gds = "build/sts_che_row/final.gds"
 
-# the hardened copy
+# the hardened copy, as handed off
 [[macro]]
 name = "sts_che"
+lef = "build/handoff/sts_che.lef"
+gds = "build/handoff/sts_che.gds"
+lib = { slow = "build/handoff/sts_che_slow_1p08V_125C.lib", typical = "build/handoff/sts_che_typ_1p20V_25C.lib", fast = "build/handoff/sts_che_fast_1p32V_m40C.lib" }
 
 # kit SRAMs inside each copy
 [[macro]]
