@@ -11,6 +11,11 @@ RUN_SYNTH = $(SYNTH_TOOL) --run-record $(OUT)/synth.run.json tools/synth.tcl
 # A layout stage runs one Tcl script of flow/ on a pinned thread count.
 RUN_LAYOUT = $(LAYOUT_TOOL) -no_init -no_splash -threads $(NUM_CORES) -exit
 
+# The tree builder spends skew on setup timing unless its own skew bound
+# is given, and the early SRAM clock needs that skew.
+CTS_TOOL_OPTIONS = -max_skew $(CTS_MAX_SKEW)
+export CTS_TOOL_OPTIONS
+
 # Equivalence of the last netlist of the flow against the RTL, with the scan
 # enable held at 0 and the scan outputs taken off both sides. The checker
 # refuses paths through links and inputs in its own folder, so it runs in
