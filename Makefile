@@ -1,4 +1,4 @@
-# Seneca-CHE: RTL to a repaired placement of sts_che, and the flow checks
+# Seneca-CHE: RTL to a routed layout and GDS of sts_che, and the flow checks
 
 DESIGN_NAME = sts_che
 OUT = build/$(DESIGN_NAME)
@@ -25,6 +25,11 @@ export IO_PLACER_H IO_PLACER_V IO_CORNER_KEEPOUT IO_SIDE_OFFSET IO_SIDE_PITCH
 export SRAM_MACROS SCAN_FLOP_MAP SCAN_ENABLE_PIN SCAN_DATA_PIN SCAN_ENABLE_PORT TRACK_PITCH_X TRACK_PITCH_Y
 export PDN_RAIL_WIDTH PDN_M5_WIDTH PDN_M5_PITCH PDN_TM1_WIDTH PDN_TM1_PITCH
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER NUM_CORES PLACE_DENSITY GPL_TIMING_DRIVEN SETUP_SLACK_MARGIN
+export SCAN_CHAINS SCAN_CLOCK_PIN SCAN_SYNC_FIRST_STAGE SCAN_BAND SCAN_PORT_BUFFER
+export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT
+export SRAM_CLOCK SRAM_CLOCK_MARGIN SRAM_CLOCK_BUFFER HOLD_SLACK_MARGIN
+export GRT_LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN CHANNEL_DENSITY FILL_CELLS RCX_RULES
+export GDS_LAYER_MAP GDS_FILES CLOCK_WIRE_RC
 
 KIT_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(LAYER_PARASITICS_FILE)
 LAYOUT_SCRIPTS = flow/common.tcl flow/settings.mk
@@ -90,6 +95,81 @@ $(OUT)/repair.def: $(OUT)/repair.stamp
 	cat $(OUT)/repair_summary.txt
 
 $(OUT)/repair.v: $(OUT)/repair.def
+
+# Layout after repair, outside CI
+.PHONY: channels stitch cts grt route final gds check-clock layout
+channels: $(OUT)/channels.def
+stitch: $(OUT)/stitch.def
+cts: $(OUT)/cts.def
+grt: $(OUT)/grt.def
+route: $(OUT)/route.def
+final: $(OUT)/final.def
+gds: $(OUT)/final.gds
+layout: final gds check-clock
+
+PYTHON_EXE ?= python3
+
+$(OUT)/channels.stamp: $(OUT)/repair.def FORCE
+	$(call stamp,$< flow/channels.tcl flow/layout.tcl $(SDC_FUNC) $(LAYOUT_SCRIPTS) $(KIT_FILES),$(RUN_LAYOUT))
+
+$(OUT)/channels.def: $(OUT)/channels.stamp
+	$(RUN_LAYOUT) flow/channels.tcl > $(OUT)/channels.log 2>&1 || { tail -20 $(OUT)/channels.log; exit 1; }
+	cat $(OUT)/channels_summary.txt
+
+$(OUT)/stitch.stamp: $(OUT)/channels.def FORCE
+	$(call stamp,$< flow/stitch.tcl flow/layout.tcl $(SDC_FUNC) $(LAYOUT_SCRIPTS) $(KIT_FILES),$(RUN_LAYOUT))
+
+$(OUT)/stitch.def: $(OUT)/stitch.stamp
+	$(RUN_LAYOUT) flow/stitch.tcl > $(OUT)/stitch.log 2>&1 || { tail -20 $(OUT)/stitch.log; exit 1; }
+	cat $(OUT)/stitch_summary.txt
+
+$(OUT)/cts.stamp: $(OUT)/stitch.def FORCE
+	$(call stamp,$< flow/cts.tcl flow/layout.tcl $(SDC_FUNC) $(LAYOUT_SCRIPTS) $(KIT_FILES),$(RUN_LAYOUT) $(CTS_TOOL_OPTIONS))
+
+$(OUT)/cts.def: $(OUT)/cts.stamp
+	$(RUN_LAYOUT) flow/cts.tcl > $(OUT)/cts.log 2>&1 || { tail -20 $(OUT)/cts.log; exit 1; }
+	cat $(OUT)/cts_summary.txt
+
+$(OUT)/grt.stamp: $(OUT)/cts.def FORCE
+	$(call stamp,$< flow/grt.tcl flow/layout.tcl $(SDC_FUNC) $(LAYOUT_SCRIPTS) $(KIT_FILES),$(RUN_LAYOUT))
+
+$(OUT)/grt.def: $(OUT)/grt.stamp
+	$(RUN_LAYOUT) flow/grt.tcl > $(OUT)/grt.log 2>&1 || { tail -20 $(OUT)/grt.log; exit 1; }
+	cat $(OUT)/grt_summary.txt
+
+$(OUT)/route.stamp: $(OUT)/grt.def FORCE
+	$(call stamp,$< $(OUT)/grt.guide flow/route.tcl flow/layout.tcl $(SDC_FUNC) $(LAYOUT_SCRIPTS) $(KIT_FILES),$(RUN_LAYOUT))
+
+$(OUT)/route.def: $(OUT)/route.stamp
+	$(RUN_LAYOUT) flow/route.tcl > $(OUT)/route.log 2>&1 || { tail -20 $(OUT)/route.log; exit 1; }
+	cat $(OUT)/route_summary.txt
+
+$(OUT)/final.stamp: $(OUT)/route.def FORCE
+	$(call stamp,$< flow/finish.tcl flow/layout.tcl $(SDC_FUNC) $(LAYOUT_SCRIPTS) $(KIT_FILES) $(RCX_RULES),$(RUN_LAYOUT))
+
+$(OUT)/final.def: $(OUT)/final.stamp
+	$(RUN_LAYOUT) flow/finish.tcl > $(OUT)/final.log 2>&1 || { tail -20 $(OUT)/final.log; exit 1; }
+	cat $(OUT)/final_summary.txt
+
+$(OUT)/final.odb $(OUT)/final.v: $(OUT)/final.def
+
+$(OUT)/gds.stamp: $(OUT)/final.def FORCE
+	$(call stamp,$< flow/gds.py $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(GDS_LAYER_MAP) $(GDS_FILES),$(PYTHON_EXE))
+
+$(OUT)/final.gds: $(OUT)/gds.stamp
+	$(PYTHON_EXE) flow/gds.py > $(OUT)/gds.log 2>&1 || { tail -20 $(OUT)/gds.log; exit 1; }
+	tail -1 $(OUT)/gds.log
+
+# Insertion and skew after the tree and after routing, by our own script
+CHECK_CLOCK_STAGES = cts final
+
+check-clock: $(foreach stage,$(CHECK_CLOCK_STAGES),$(OUT)/$(stage).def)
+	for stage in $(CHECK_CLOCK_STAGES); do \
+	    $(OPENROAD) -python flow/check_clock.py $(OUT)/$$stage.def --report $(OUT)/check_clock_$$stage.txt \
+	        > $(OUT)/check_clock_$$stage.log 2>&1; status=$$?; \
+	    grep -E '^(clk|reg_clk|check_clock):' $(OUT)/check_clock_$$stage.log; \
+	    test $$status -eq 0 || exit 1; \
+	done
 
 # Checks
 check-floorplan: $(OUT)/repair.def

@@ -13,6 +13,10 @@ MACRO_LEFS = $(foreach macro,$(SRAM_MACROS),$(KIT_SRAM)/lef/$(macro).lef)
 SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach macro,$(SRAM_MACROS),$(KIT_SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
 LAYER_PARASITICS_FILE = $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+GDS_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+GDS_FILES = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $(foreach macro,$(SRAM_MACROS),$(KIT_SRAM)/gds/$(macro).gds)
 PLACE_SITE = CoreSite
 
 # Cells
@@ -63,3 +67,43 @@ GPL_TIMING_DRIVEN = 1
 
 # Repair
 SETUP_SLACK_MARGIN = 0.0
+
+# Channels: density cap on the SRAM channels for one incremental placement
+CHANNEL_DENSITY = 15
+
+# Scan chains, stitched by location after repair: each clock with its
+# chain count, in the order of scan_in
+SCAN_CHAINS = clk:7 reg_clk:1
+SCAN_CLOCK_PIN = CLK
+SCAN_SYNC_FIRST_STAGE = *sync.meta*
+SCAN_BAND = 20
+SCAN_PORT_BUFFER = sg13g2_buf_2
+
+# Clock trees. The SRAM clock pins are taken early off the trunk, as far as
+# the skew limit allows less a margin for routing.
+CTS_CLUSTER_SIZE = 8
+CTS_CLUSTER_DIAMETER = 100
+CTS_MAX_SKEW = 0.25
+CLOCK_INSERTION_LIMIT = 2.7
+CLOCK_SKEW_LIMIT = 0.6
+SRAM_CLOCK = clk
+SRAM_CLOCK_MARGIN = 0.2
+SRAM_CLOCK_BUFFER = sg13g2_buf_8
+
+# Clock wire per um (kohm, pF) for the check before routing: the mix of
+# layers that the routed tree takes (Metal2 17%, Metal3 15%, Metal4 37%,
+# Metal5 31%). The platform's clock value is near Metal2's resistance,
+# and read 0.3 ns more insertion than the extracted tree.
+CLOCK_WIRE_RC = 1.10e-3 1.44e-4
+
+# Repair after the clock tree
+HOLD_SLACK_MARGIN = 0.1
+
+# Global route. Pin access crowds Metal2 and Metal3, so they give the most
+# capacity away.
+GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+ANTENNA_DIODE = sg13g2_antennanp
+ANTENNA_MARGIN = 20
+
+# Detailed route, with fill cells alone
+FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
