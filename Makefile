@@ -260,6 +260,7 @@ corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER_$(1)).lib \
     $(foreach macro,$(SRAM_MACROS),$(KIT_SRAM)/lib/$(macro)_$(SRAM_CORNER_$(1)).lib)
 
 .PHONY: views row check-row handoff
+.PRECIOUS: $(VIEWS_OUT)/sts_che_%.lib $(VIEWS_OUT)/sts_che_%.spef $(ROW_CHECK_OUT)/seams_%.spef
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/sts_che_$(corner).lib) $(VIEWS_OUT)/sts_che.lef
 	python3 flow/check_views.py $(foreach corner,$(VIEW_CORNERS),--$(corner) $(VIEWS_OUT)/sts_che_$(corner).lib)
 
@@ -298,7 +299,7 @@ $(ROW_OUT)/final.gds: $(ROW_OUT)/final.def $(OUT)/final.gds flow/gds.py flow/che
 	$(PYTHON_EXE) flow/check_seams.py $@ --copy sts_che --top sts_che_row
 
 # Seam paths at each corner, from the views and flat from the copies'
-# netlist and parasitics
+# netlist and parasitics, with the seam nets joined across the copies
 check-row: $(foreach corner,$(VIEW_CORNERS),$(ROW_CHECK_OUT)/views_$(corner).tsv $(ROW_CHECK_OUT)/flat_$(corner).tsv)
 	python3 flow/check_row.py $(ROW_CHECK_OUT) --corners $(VIEW_CORNERS) | tee $(ROW_CHECK_OUT)/summary.txt
 
@@ -308,10 +309,15 @@ $(ROW_CHECK_OUT)/views_%.tsv: $(VIEWS_OUT)/sts_che_%.lib $(ROW_OUT)/synth.v $(RO
 	    ROW_SDC=$(ROW_SDC_FUNC) ROW_CHECK_OUT=$(ROW_CHECK_OUT) $(RUN_ROW_LAYOUT) flow/check_row.tcl > $(ROW_CHECK_OUT)/views_$*.log 2>&1 || \
 	    { tail -20 $(ROW_CHECK_OUT)/views_$*.log; exit 1; }
 
-$(ROW_CHECK_OUT)/flat_%.tsv: $(VIEWS_OUT)/sts_che_%.spef $(OUT)/final.v $(ROW_OUT)/synth.v $(ROW_SDC_FUNC) flow/check_row.tcl
+$(ROW_CHECK_OUT)/seams_%.spef: $(VIEWS_OUT)/sts_che_%.spef flow/seam_spef.py
+	@mkdir -p $(@D)
+	python3 flow/seam_spef.py $< $@
+
+$(ROW_CHECK_OUT)/flat_%.tsv: $(VIEWS_OUT)/sts_che_%.spef $(ROW_CHECK_OUT)/seams_%.spef $(OUT)/final.v $(ROW_OUT)/synth.v \
+    $(ROW_SDC_FUNC) flow/check_row.tcl
 	@mkdir -p $(@D)
 	ROW_CORNER=$* ROW_METHOD=flat ROW_LIB_FILES="$(call corner_libs,$*)" COPY_NETLIST=$(OUT)/final.v COPY_SPEF=$< \
-	    ROW_NETLIST=$(ROW_OUT)/synth.v ROW_SDC=$(ROW_SDC_FUNC) ROW_CHECK_OUT=$(ROW_CHECK_OUT) \
+	    SEAM_SPEF=$(ROW_CHECK_OUT)/seams_$*.spef ROW_NETLIST=$(ROW_OUT)/synth.v ROW_SDC=$(ROW_SDC_FUNC) ROW_CHECK_OUT=$(ROW_CHECK_OUT) \
 	    $(RUN_ROW_LAYOUT) flow/check_row.tcl > $(ROW_CHECK_OUT)/flat_$*.log 2>&1 || \
 	    { tail -20 $(ROW_CHECK_OUT)/flat_$*.log; exit 1; }
 

@@ -27,6 +27,10 @@ if {$method eq "views"} {
         read_spef -path u_copy_$copy $::env(COPY_SPEF)
     }
 
+    # Each copy's SPEF stops at its edge, so the seam nets are read once
+    # more, joined across the seams.
+    read_spef $::env(SEAM_SPEF)
+
     set file [open $::env(ROW_SDC)]
     set lines [split [read $file] \n]
     close $file
