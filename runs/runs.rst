@@ -21,9 +21,17 @@ SRAM read registers, placed by the tool  repair    +0.381    0        -0.64  0.1
 SRAM read registers, at the DOUT pins    repair    +0.462    0        -0.62  0.10     \-    1.410
 1P SRAM view, the kit's                  repair    +0.405    0        -0.62  0.10     \-    1.411
 Early sign-off check of the constraints  repair    \-        \-       \-     \-       \-    \-
+Extraction rules for the views           views     -8.066(2) \-       -0.256 \-       \-    \-
+Seam timing from the views and flat      row check \-  (3)   \-       \-     \-       \-    \-
 ======================================== ========= ========= ======== ====== ======== ===== =====
 
 (1) The synthesis estimate of the layout, not a timed placement.
+
+(2) The slow corner view of the routed layout with the kit's max RC rules,
+extracted parasitics and propagated clocks. TNS was not kept.
+
+(3) The row check compares seam slack from the views and flat, and its
+record gives the differences.
 
 The last full run, from a clean build folder, took these times on 8
 threads:
