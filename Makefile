@@ -301,7 +301,8 @@ $(ROW_OUT)/final.gds: $(ROW_OUT)/final.def $(OUT)/final.gds flow/gds.py flow/che
 # Seam paths at each corner, from the views and flat from the copies'
 # netlist and parasitics, with the seam nets joined across the copies
 check-row: $(foreach corner,$(VIEW_CORNERS),$(ROW_CHECK_OUT)/views_$(corner).tsv $(ROW_CHECK_OUT)/flat_$(corner).tsv)
-	python3 flow/check_row.py $(ROW_CHECK_OUT) --corners $(VIEW_CORNERS) | tee $(ROW_CHECK_OUT)/summary.txt
+	python3 flow/check_row.py $(ROW_CHECK_OUT) --corners $(VIEW_CORNERS) > $(ROW_CHECK_OUT)/summary.txt; \
+	    status=$$?; cat $(ROW_CHECK_OUT)/summary.txt; exit $$status
 
 $(ROW_CHECK_OUT)/views_%.tsv: $(VIEWS_OUT)/sts_che_%.lib $(ROW_OUT)/synth.v $(ROW_SDC_FUNC) flow/check_row.tcl
 	@mkdir -p $(@D)
@@ -322,7 +323,7 @@ $(ROW_CHECK_OUT)/flat_%.tsv: $(VIEWS_OUT)/sts_che_%.spef $(ROW_CHECK_OUT)/seams_
 	    { tail -20 $(ROW_CHECK_OUT)/flat_$*.log; exit 1; }
 
 # What chip integration receives, with Liberty and SPEF named by corner
-handoff: views
+handoff: views $(OUT)/final.gds $(OUT)/final.v
 	rm -rf $(HANDOFF_OUT)
 	mkdir -p $(HANDOFF_OUT)
 	cp $(OUT)/final.gds $(HANDOFF_OUT)/sts_che.gds
