@@ -4,11 +4,14 @@ Flow runs
 Each row is a run of the flow that decided something, and each has a short
 record of its own in this folder under the title given here. Timing is at
 the slow corner (1.08 V, 125 C) under the functional constraints, with
-their uncertainties and 5% derates, estimated parasitics and ideal clocks.
+their uncertainties and 5% derates, estimated parasitics and ideal clocks,
+or extracted wires and the built clock tree for a routed run.
 Hold before the clock tree is shown for the record only. Overflow is the
-density overflow at the end of global placement. No run has been routed
-yet, so there is no DRC count. Area is the cells and SRAMs together after
-repair. A dash marks a figure that the run did not produce or that was not
+density overflow at the end of global placement, and for a routed run the
+count of global route edges with more wires than tracks. DRC is the
+router's violation count after detailed routing. Area is the cells and
+SRAMs together after repair, or after routing without fill for a routed
+run. A dash marks a figure that the run did not produce or that was not
 kept.
 
 ======================================== ========= ========= ======== ====== ======== ===== =====
@@ -23,6 +26,9 @@ SRAM read registers, at the DOUT pins    repair    +0.462    0        -0.62  0.1
 Early sign-off check of the constraints  repair    \-        \-       \-     \-       \-    \-
 Extraction rules for the views           views     -8.066(2) \-       -0.256 \-       \-    \-
 Seam timing from the views and flat      row check \-  (3)   \-       \-     \-       \-    \-
+SRAM channels at global route            grt       +0.874    0        +0.168 0        \-    \-
+Early SRAM clock                         route     +0.670    0        +0.163 0        0     1.430
+Layout sign-off, first routed layout     sign-off  +0.465(4) 0        +0.035 0        0     1.430
 ======================================== ========= ========= ======== ====== ======== ===== =====
 
 (1) The synthesis estimate of the layout, not a timed placement.
@@ -32,6 +38,9 @@ extracted parasitics and propagated clocks. TNS was not kept.
 
 (3) The row check compares seam slack from the views and flat, and its
 record gives the differences.
+
+(4) Sign-off's own extraction, worst over both modes and the three
+corners. Hold is the fast corner's.
 
 The last full run, from a clean build folder, took these times on 8
 threads:
@@ -49,4 +58,20 @@ check-constraints 3.6
 check-floorplan   6.4
 equivalence       10.9
 picture           3.8
+================= ========
+
+The layout stages after repair, each run on its own from the repaired
+placement, took these times on 8 threads:
+
+================= ========
+Step              Time (s)
+================= ========
+channels          7.1
+stitch            1.7
+cts               14.4
+grt               27.5
+route             14.0
+final             3.2
+gds               5.4
+check-clock       56.1
 ================= ========
