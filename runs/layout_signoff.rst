@@ -103,6 +103,16 @@ check-clock 56.1
 
 The whole flow from the floorplan to GDS and both clock checks took 135 s.
 
+Beyond sign-off, the equivalence check proved the final netlist equal to
+the RTL with ``scan_en`` held at 0, and the gate-level scan shift passed
+through all eight chains of the final netlist in the order that the
+stitch stage wrote:
+
+.. code-block:: text
+
+   shift cycles 1632 at 20.0 ns, end at 32700.000 ns
+   SCAN SHIFT PASS
+
 Not run or open
 ---------------
 
@@ -110,7 +120,5 @@ Not run or open
   not been read by the kit's decks yet.
 - The flow repairs hold at the slow corner alone. Hold at the fast corner
   is 35 ps, met but thin, and sign-off is the only place where it is seen.
-- The final netlist was not checked for equivalence with the RTL, and the
-  gate-level scan shift was not run against this layout's chain order.
 - The feed pitch that the integration notes assume for the chip's
   TopMetal2 has no IR run behind it.
