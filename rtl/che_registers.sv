@@ -182,6 +182,7 @@ module che_registers (
   logic       echo_last;
   logic [1:0] echo_count;
   logic       serve;
+  logic       access;
 
   // A request already up when our reset ends shows as a rise while the flag
   // is still set, so it is passed over and never served.
@@ -196,6 +197,7 @@ module che_registers (
       echo_last <= 1'b0;
       echo_count <= 2'd0;
       request_last <= 1'b0;
+      access <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       request_last <= request_seen;
@@ -206,12 +208,34 @@ module che_registers (
           reset_done <= 1'b1;
         end
       end
-      if (serve) begin
+      access <= serve;
+      if (access) begin
         acknowledge <= 1'b1;
       end else if (!request_seen) begin
         acknowledge <= 1'b0;
       end
     end
+  end
+
+  // Held bus, taken on the synchronized request. Every later step decodes
+  // these copies, so each flop that the reg_clk side's bus reaches is
+  // enabled by the synchronizer alone, and the access runs a cycle later.
+  logic        access_clk;
+  logic        access_write;
+  logic [7:0]  access_addr;
+  logic [31:0] access_wdata;
+
+  che_clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (serve),
+    .scan_en   (scan_en),
+    .gated_clk (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_write <= cfg_write;
+    access_addr <= cfg_addr;
+    access_wdata <= cfg_wdata;
   end
 
   // Write strobes
@@ -224,14 +248,14 @@ module che_registers (
   logic write_counts;
   logic write_latency;
 
-  assign write_strobe = serve && cfg_write;
-  assign write_control = write_strobe && (cfg_addr == ADDR_CONTROL);
-  assign write_segments = write_strobe && (cfg_addr == ADDR_SEGMENTS);
-  assign write_threshold_a = write_strobe && (cfg_addr == ADDR_THRESHOLD_A);
-  assign write_threshold_b = write_strobe && (cfg_addr == ADDR_THRESHOLD_B);
-  assign write_loop = write_strobe && (cfg_addr == ADDR_LOOP);
-  assign write_counts = write_strobe && (cfg_addr == ADDR_COUNTS);
-  assign write_latency = write_strobe && (cfg_addr == ADDR_LATENCY);
+  assign write_strobe = access && access_write;
+  assign write_control = write_strobe && (access_addr == ADDR_CONTROL);
+  assign write_segments = write_strobe && (access_addr == ADDR_SEGMENTS);
+  assign write_threshold_a = write_strobe && (access_addr == ADDR_THRESHOLD_A);
+  assign write_threshold_b = write_strobe && (access_addr == ADDR_THRESHOLD_B);
+  assign write_loop = write_strobe && (access_addr == ADDR_LOOP);
+  assign write_counts = write_strobe && (access_addr == ADDR_COUNTS);
+  assign write_latency = write_strobe && (access_addr == ADDR_LATENCY);
 
   // Configuration registers, each on its own gated clock. The gates also
   // open during reset: a simulator that starts with the reset already low
@@ -255,8 +279,8 @@ module che_registers (
       control_enable <= 1'b0;
       row_position <= 2'd0;
     end else begin
-      control_enable <= cfg_wdata[0];
-      row_position <= cfg_wdata[5:4];
+      control_enable <= access_wdata[0];
+      row_position <= access_wdata[5:4];
     end
   end
 
@@ -264,7 +288,7 @@ module che_registers (
     if (!rst_n) begin
       segments <= 7'd64;
     end else begin
-      segments <= cfg_wdata[6:0];
+      segments <= access_wdata[6:0];
     end
   end
 
@@ -273,8 +297,8 @@ module che_registers (
       threshold1 <= 16'd0;
       threshold2 <= 16'd0;
     end else begin
-      threshold1 <= cfg_wdata[15:0];
-      threshold2 <= cfg_wdata[31:16];
+      threshold1 <= access_wdata[15:0];
+      threshold2 <= access_wdata[31:16];
     end
   end
 
@@ -282,7 +306,7 @@ module che_registers (
     if (!rst_n) begin
       threshold3 <= 16'd0;
     end else begin
-      threshold3 <= cfg_wdata[15:0];
+      threshold3 <= access_wdata[15:0];
     end
   end
 
@@ -291,8 +315,8 @@ module che_registers (
       k1 <= 4'd1;
       k2 <= 4'd3;
     end else begin
-      k1 <= cfg_wdata[3:0];
-      k2 <= cfg_wdata[11:8];
+      k1 <= access_wdata[3:0];
+      k2 <= access_wdata[11:8];
     end
   end
 
@@ -304,7 +328,7 @@ module che_registers (
   assign count_event = {dropped_packet, lost_result, excess_segment, ignored_segment};
 
   for (genvar f = 0; f < 4; f++) begin : g_count
-    assign count_clear[f] = write_counts && (cfg_wdata[8*f +: 8] != 8'd0);
+    assign count_clear[f] = write_counts && (access_wdata[8*f +: 8] != 8'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -326,12 +350,12 @@ module che_registers (
       latency_longest <= 8'd0;
       latency_last <= 8'd0;
     end else begin
-      if (write_latency && (cfg_wdata[7:0] != 8'd0)) begin
+      if (write_latency && (access_wdata[7:0] != 8'd0)) begin
         latency_longest <= 8'd0;
       end else if (segment_done && (latency > latency_longest)) begin
         latency_longest <= latency;
       end
-      if (write_latency && (cfg_wdata[15:8] != 8'd0)) begin
+      if (write_latency && (access_wdata[15:8] != 8'd0)) begin
         latency_last <= 8'd0;
       end else if (segment_done) begin
         latency_last <= latency;
@@ -343,7 +367,7 @@ module che_registers (
   logic [31:0] read_value;
 
   always_comb begin
-    case (cfg_addr)
+    case (access_addr)
       ADDR_ID:          read_value = 32'h4348_4501;
       ADDR_CONTROL:     read_value = {26'd0, row_position, 3'd0, control_enable};
       ADDR_SEGMENTS:    read_value = {25'd0, segments};
@@ -363,7 +387,7 @@ module che_registers (
 
   che_clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (serve),
+    .enable    (access),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
   );

@@ -112,3 +112,34 @@ load_ff = 20
 [[timing.macro_pin]]
 name = ["u_segment_mem*.u_sram/A_DOUT*"]
 reason = "the view's max_capacitance on A_DOUT is 1e6 times below the datasheet's 0.064 pF; held to 0.064 pF by the constraints"
+
+# Clock-domain crossings of the register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.acknowledge", "u_registers.echo", "u_registers.request", "u_registers.reset_done"]
+reason = "the handshake's request, acknowledge, reset flag and echo each cross through che_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_addr", "cfg_write", "cfg_wdata"]
+reason = "the host holds them while cfg_req is up, and the compute side takes them only in the cycle after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.read_hold"]
+reason = "the compute side holds the read data while its acknowledge is up, and the reg_clk side takes it on the synchronized acknowledge"
+
+# Resets, asserted asynchronously and released through che_reset_sync
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset_sync.meta", "u_clk_reset_sync.released"]
+modes = ["func"]
+reason = "compute reset pin into its two-flop release synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_clk_reset_sync.meta", "u_reg_clk_reset_sync.released"]
+modes = ["func"]
+reason = "register port reset pin into its two-flop release synchronizer"
