@@ -40,10 +40,9 @@ E9   minor    Leaving test mode starts from scan state.        Both resets must 
                                                                ``test_mode`` change (interface, Clocks).        (a rule for the chip)
 B1   serious  The logic did not fit the south band.            Facing SRAM pairs, tracking beside the combined  placement run
                                                                SRAMs, pipelines beside the segment SRAMs.
-B2   serious  The seam check cannot agree within 50 ps.        Views written with the 5% derates, no derate on  not run yet: the views
-                                                               the copies in the row.                           and the row check come
-                                                                                                                with the first routed
-                                                                                                                layout
+B2   serious  The seam check cannot agree within 50 ps.        Views written with the 5% derates, no derate on  ``make check-row`` (run
+                                                               the copies in the row.                           record Seam timing of the
+                                                                                                                row): 14.2 ps at worst
 B3   serious  Sixteen multipliers put the design near 40,000   Eight multipliers serve both passes; LAGS is set synthesis run (cell
               cells.                                           from the first synthesis.                        counts per unit)
 B4   minor    Two CORDIC iterations a cycle miss the period.   One iteration a cycle.                           placement timing run
@@ -68,13 +67,16 @@ R1   serious  A compute reset during an access either hangs    The compute side 
                                                                could clear a later flag); the ``reg_clk`` side
                                                                lowers its request and retries only an access
                                                                that was not acknowledged.
-R2   serious  A view written with late derates launches the    For hold across a seam, the row derates the      not built yet: the row
-              seam path 135 to 270 ps late, so hold looks      copies' delay arcs by the early-to-late ratio    check on routed views
-              better than flat timing.                         (0.95/1.05) and leaves their check arcs alone;
-                                                               the integration notes require the same.
-R3   serious  SRAM clocks taken 0.7 ns early already break     The SRAM clock offset stays within the skew      not built yet: the clock
-              the 0.6 ns skew limit.                           limit after the leaf spread; delay cells in the  tree and its skew check
-                                                               channels cover the remaining SRAM input hold.
+R2   serious  A view written with late derates launches the    For hold across a seam, the row derates the      ``make check-row``: hold
+              seam path 135 to 270 ps late, so hold looks      copies' delay arcs by the early-to-late ratio    by views and flat within
+              better than flat timing.                         (0.95/1.05) and leaves their check arcs alone;   1 ps at every corner
+                                                               the integration notes require the same. The
+                                                               view writer leaves its clock-to-output arcs
+                                                               plain, so they are scaled by 1.05 after writing.
+R3   serious  SRAM clocks taken 0.7 ns early already break     The SRAM clock offset stays within the skew      ``make check-clock`` (run
+              the 0.6 ns skew limit.                           limit after the leaf spread; delay cells in the  record Early SRAM clock):
+                                                               channels cover the remaining SRAM input hold.    0.34 to 0.42 ns early,
+                                                                                                                skew 0.418 ns
 R4   serious  ``bist_en`` during a frame drops valid without   The offered word stays until taken, then an      ``bist``
               a transfer and never ends the frame.             aborted frame word with ``readout_last``.
 R5   serious  A third finished packet overwrites the slot      The streaming slot is never claimed; the         ``backpressure``

@@ -11,7 +11,7 @@ in the interface description, and the port budgets in the specification
 
 Figures below come from the routed layout at the slow corner (1.08 V,
 125 C) with extracted wires and the 5% derates, unless a row says
-otherwise. Views at the typical and fast corners are not written yet.
+otherwise.
 
 Outline and pins
 ----------------
@@ -24,21 +24,21 @@ Signal pins sit on the die edge on the cells' track grid. South pins are
 Metal4 shapes of 0.20 by 0.72 um, and the side pins Metal3 shapes of 0.72
 by 0.20 um. Within a group, buses run from bit 0 at the west end.
 
-================================ ======= ================= ===============
-Group (west to east)             Edge    x or y (um)       Pitch (um)
-================================ ======= ================= ===============
-``bist_rdata`` to ``bist_en``    south   x 141.12 to 538.56 1.92
-``cfg_rdata`` to ``cfg_ack``     south   x 540.48 to 682.56 1.92
+================================ ======= ==================== =================
+Group (west to east)             Edge    x or y (um)          Pitch (um)
+================================ ======= ==================== =================
+``bist_rdata`` to ``bist_en``    south   x 141.12 to 538.56   1.92
+``cfg_rdata`` to ``cfg_ack``     south   x 540.48 to 682.56   1.92
 ``reg_clk``, ``reg_rst_n``       south   x 684.48, 686.40
 ``test_mode``, ``scan_en``       south   x 688.32, 690.24
-``scan_in[7:0]``                 south   x 692.16 to 705.60 1.92
-``scan_out[7:0]``                south   x 707.52 to 720.96 1.92
+``scan_in[7:0]``                 south   x 692.16 to 705.60   1.92
+``scan_out[7:0]``                south   x 707.52 to 720.96   1.92
 ``clk``, ``rst_n``               south   x 722.88, 723.84
-``sample_i``, ``sample_q``       south   x 725.76 to 1109.28 8.16, by bit
+``sample_i``, ``sample_q``       south   x 725.76 to 1109.28  8.16, by bit
 ``readout_ready`` to ``_data``   south   x 1117.44 to 1394.88 8.16
-``west_polarity`` to ``_sync``   west    y 60.06 to 89.88  10.08 (approx.)
-``east_polarity`` to ``_sync``   east    y 60.06 to 89.88  same as west
-================================ ======= ================= ===============
+``west_polarity`` to ``_sync``   west    y 60.06 to 89.88     10.08 (approx.)
+``east_polarity`` to ``_sync``   east    y 60.06 to 89.88     same as west
+================================ ======= ==================== =================
 
 The west and east pins stand at the same heights, so a copy's ``east_``
 pins meet the next copy's ``west_`` pins when the two abut:
@@ -117,7 +117,7 @@ the whole spread within the 0.6 ns limit less a 0.2 ns margin for routing.
 Row timing
 ----------
 
-The Liberty views of ``sts_che`` will be written one corner per session,
+The Liberty views of ``sts_che`` are written one corner per session,
 from constraints without driving cells and with the 5% derates in force,
 so each view already holds the on-chip variation of the copy's own clock
 insertion. The row must therefore time the copies as follows:
