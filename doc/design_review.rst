@@ -41,8 +41,9 @@ E9   minor    Leaving test mode starts from scan state.        Both resets must 
 B1   serious  The logic did not fit the south band.            Facing SRAM pairs, tracking beside the combined  placement run
                                                                SRAMs, pipelines beside the segment SRAMs.
 B2   serious  The seam check cannot agree within 50 ps.        Views written with the 5% derates, no derate on  ``make check-row`` (run
-                                                               the copies in the row.                           record Seam timing of the
-                                                                                                                row): 14.2 ps at worst
+                                                               the copies in the row.                           record Seam timing from
+                                                                                                                the views and flat):
+                                                                                                                14.2 ps at worst
 B3   serious  Sixteen multipliers put the design near 40,000   Eight multipliers serve both passes; LAGS is set synthesis run (cell
               cells.                                           from the first synthesis.                        counts per unit)
 B4   minor    Two CORDIC iterations a cycle miss the period.   One iteration a cycle.                           placement timing run
