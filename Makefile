@@ -333,3 +333,32 @@ handoff: views $(OUT)/final.gds $(OUT)/final.v
 	$(foreach corner,$(VIEW_CORNERS),cp $(VIEWS_OUT)/sts_che_$(corner).lib $(HANDOFF_OUT)/sts_che_$(CORNER_$(corner)).lib;)
 	$(foreach corner,$(VIEW_CORNERS),cp $(VIEWS_OUT)/sts_che_$(corner).spef $(HANDOFF_OUT)/sts_che_$(CORNER_$(corner)).spef;)
 	cd $(HANDOFF_OUT) && sha256sum * > SHA256SUMS && cat SHA256SUMS
+
+# Full sign-off: every level from a clean checkout to GDS, the sign-off
+# command on each, and our own checks. Every step runs even when an earlier
+# one fails, and the last line counts them.
+SIGNOFF_STEPS = layout check-floorplan eqcheck power-sources reset-state scan-shift \
+    signoff-macro synth-row views row check-row handoff signoff-row
+
+.PHONY: power-sources signoff-macro signoff-row signoff
+
+power-sources: $(OUT)/final.def
+	python3 flow/power_sources.py $(OUT)/final.def signoff/sts_che.power.toml
+	git diff --quiet -- signoff/sts_che.power.toml || \
+	    { echo "signoff/sts_che.power.toml changed with the layout: commit it"; exit 1; }
+
+signoff-macro:
+	signoff run signoff/sts_che.toml --out $(SIGNOFF_OUT)/sts_che
+
+signoff-row:
+	signoff run signoff/sts_che_row.toml --out $(SIGNOFF_OUT)/sts_che_row
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
