@@ -42,8 +42,10 @@ module sts_che_row_tb;
   wire east_segment_sync;
   wire east_packet_sync;
 
-  logic rst_n [Copies] = '{default: 1'b0};
-  logic reg_rst_n [Copies] = '{default: 1'b0};
+  // Resets start released and fall at 1 ns, so that the flops see an edge
+  // and clear from any start state.
+  logic rst_n [Copies] = '{default: 1'b1};
+  logic reg_rst_n [Copies] = '{default: 1'b1};
   logic [23:0] sample_i [Copies] = '{default: '0};
   logic [23:0] sample_q [Copies] = '{default: '0};
   wire [7:0] scan_out [Copies];
@@ -512,6 +514,11 @@ module sts_che_row_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "row";
     drive_quiet();
+    #1;
+    for (int c = 0; c < Copies; c++) begin
+      rst_n[c] = 1'b0;
+      reg_rst_n[c] = 1'b0;
+    end
     repeat (3) @(negedge clk);
     armed = 1'b1;
     repeat (6) @(negedge clk);

@@ -41,8 +41,10 @@ module sts_che_tb;
   end
 
   // design ports
-  logic rst_n = 1'b0;
-  logic reg_rst_n = 1'b0;
+  // Resets start released and fall at 1 ns, so that the flops see an edge
+  // and clear from any start state.
+  logic rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [7:0] scan_in = '0;
@@ -747,6 +749,7 @@ module sts_che_tb;
   endtask
 
   task automatic start_bench();
+    #1;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     drive_quiet();
