@@ -182,10 +182,13 @@ check-constraints: $(OUT)/repair.def
 	    tail -1 $(OUT)/check_constraints.log; \
 	done
 
-picture: runs/$(DESIGN_NAME)_place.png
+picture: runs/$(DESIGN_NAME)_place.png runs/$(DESIGN_NAME)_final.png
 
 runs/$(DESIGN_NAME)_place.png: $(OUT)/repair.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(OUT)/picture.log 2>&1
+
+runs/$(DESIGN_NAME)_final.png: $(OUT)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(OUT)/picture_final.log 2>&1
 
 ci-flow: repair check-constraints check-floorplan $(EQUIV_TARGET)
 

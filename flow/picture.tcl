@@ -1,4 +1,4 @@
-# Picture of the placed macro, drawn from its DEF without the power grid
+# Picture of the macro, drawn from its DEF without the power grid
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
