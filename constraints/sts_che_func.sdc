@@ -92,11 +92,11 @@ set_max_delay -ignore_clock_latency $reg_clk_period -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # Crossings between clk and reg_clk. Only the register port crosses: four
-# che_sync instances and the held buses of its handshake.
+# che_sync instances and the held buses of its handshake, all between flops.
 set clk_sync_inputs [get_pins {u_registers.u_request_sync.meta*/D u_registers.u_echo_sync.meta*/D}]
 set reg_clk_sync_inputs [get_pins {u_registers.u_ack_sync.meta*/D u_registers.u_reset_flag_sync.meta*/D}]
 set read_data_flops [get_pins {u_registers.cfg_rdata*/D}]
-set held_request [get_ports {cfg_write cfg_addr[*] cfg_wdata[*]}]
+set access_flops [get_pins {u_registers.access_*/D}]
 
 # The request, the echo, the acknowledge and the reset flag cross only into
 # che_sync first stages. We bound them by one compute period so that the
@@ -107,12 +107,11 @@ set_false_path -hold -from [get_clocks reg_clk] -to $clk_sync_inputs
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to $reg_clk_sync_inputs
 set_false_path -hold -from [get_clocks clk] -to $reg_clk_sync_inputs
 
-# The host holds write, address and write data while the request is up, and
-# the compute side takes them once the request has passed its synchronizer.
-# The bound counts from the host's launch, so it holds the port budget and
-# one compute period inside the macro.
-set_max_delay -ignore_clock_latency [expr {$cfg_budget + $clk_period}] -from $held_request -to [get_clocks clk]
-set_false_path -hold -from $held_request -to [get_clocks clk]
+# The reg_clk side holds its copy of write, address and write data while the
+# request is up, and the compute side takes it once the request has passed
+# its synchronizer. One compute period bounds its skew against the request.
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks reg_clk] -to $access_flops
+set_false_path -hold -from [get_clocks reg_clk] -to $access_flops
 
 # The compute side holds the read data while its acknowledge is up, and
 # reg_clk flops take it on the edge after the acknowledge has passed its

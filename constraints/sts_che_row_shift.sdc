@@ -86,13 +86,6 @@ foreach copy $copies {
     set_false_path -hold -from [get_ports rst_n_$copy]
     set_max_delay -ignore_clock_latency $reg_clk_period -from [get_ports reg_rst_n_$copy]
     set_false_path -hold -from [get_ports reg_rst_n_$copy]
-
-    # Write, address and write data are held by the host under the request,
-    # and the copies' data pins are still checked while they shift. The bound
-    # counts from the host's launch, as in the copy's own constraints.
-    set held_request [get_ports "cfg_write_$copy cfg_addr_$copy\[*\] cfg_wdata_$copy\[*\]"]
-    set_max_delay -ignore_clock_latency [expr {$cfg_budget + $clk_period}] -from $held_request -to [get_clocks clk]
-    set_false_path -hold -from $held_request -to [get_clocks clk]
 }
 
 # The row's own pass-through ports are copy 0's west side and copy 3's east side

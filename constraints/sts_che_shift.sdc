@@ -91,7 +91,7 @@ set_false_path -hold -from [get_ports reg_rst_n]
 set clk_sync_inputs [get_pins {u_registers.u_request_sync.meta*/D u_registers.u_echo_sync.meta*/D}]
 set reg_clk_sync_inputs [get_pins {u_registers.u_ack_sync.meta*/D u_registers.u_reset_flag_sync.meta*/D}]
 set read_data_flops [get_pins {u_registers.cfg_rdata*/D}]
-set held_request [get_ports {cfg_write cfg_addr[*] cfg_wdata[*]}]
+set access_flops [get_pins {u_registers.access_*/D}]
 
 # The request, the echo, the acknowledge and the reset flag cross only into
 # che_sync first stages, with no phase relation between the two clocks.
@@ -100,10 +100,9 @@ set_false_path -hold -from [get_clocks reg_clk] -to $clk_sync_inputs
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to $reg_clk_sync_inputs
 set_false_path -hold -from [get_clocks clk] -to $reg_clk_sync_inputs
 
-# Write, address and write data are held by the host under the request.
-# The bound counts from the host's launch.
-set_max_delay -ignore_clock_latency [expr {$cfg_budget + $clk_period}] -from $held_request -to [get_clocks clk]
-set_false_path -hold -from $held_request -to [get_clocks clk]
+# Write, address and write data are held by the reg_clk side under the request
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks reg_clk] -to $access_flops
+set_false_path -hold -from [get_clocks reg_clk] -to $access_flops
 
 # Read data is held by the compute side under its acknowledge
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to $read_data_flops

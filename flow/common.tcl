@@ -1,11 +1,18 @@
 # Procedures shared by the layout stages
 
+# Both corners are loaded, because setup binds at the slow one and the
+# inputs' hold at the fast one, which a slow-only repair left 68 endpoints
+# short of.
 proc load_kit {} {
     foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(MACRO_LEFS)] {
         read_lef $lef
     }
+    define_corners slow fast
     foreach lib $::env(SLOW_LIB_FILES) {
-        read_liberty $lib
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIB_FILES) {
+        read_liberty -corner fast $lib
     }
 }
 

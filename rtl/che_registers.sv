@@ -170,6 +170,21 @@ module che_registers (
     end
   end
 
+  // Held copy of the host's bus, taken as the request is raised. The compute
+  // side reads these flops, so the bus crosses from this domain's registers
+  // and never straight from the pins.
+  logic        held_write;
+  logic [7:0]  held_addr;
+  logic [31:0] held_wdata;
+
+  always_ff @(posedge reg_clk) begin
+    if ((port_state == PORT_IDLE) && cfg_req && !reset_seen) begin
+      held_write <= cfg_write;
+      held_addr <= cfg_addr;
+      held_wdata <= cfg_wdata;
+    end
+  end
+
   // Read data is taken in the same edge that raises cfg_ack
   always_ff @(posedge reg_clk) begin
     if ((port_state == PORT_WAIT) && !reset_seen && ack_seen) begin
@@ -233,9 +248,9 @@ module che_registers (
   );
 
   always_ff @(posedge access_clk) begin
-    access_write <= cfg_write;
-    access_addr <= cfg_addr;
-    access_wdata <= cfg_wdata;
+    access_write <= held_write;
+    access_addr <= held_addr;
+    access_wdata <= held_wdata;
   end
 
   // Write strobes

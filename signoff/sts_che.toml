@@ -121,8 +121,8 @@ reason = "the handshake's request, acknowledge, reset flag and echo each cross t
 
 [[crossing]]
 scheme = "qualified"
-from = ["cfg_addr", "cfg_write", "cfg_wdata"]
-reason = "the host holds them while cfg_req is up, and the compute side takes them only in the cycle after the synchronized request rises"
+from = ["u_registers.held_write", "u_registers.held_addr", "u_registers.held_wdata"]
+reason = "the reg_clk side holds its copy of the host's bus while the request is up, and the compute side takes it only in the cycle after the synchronized request rises"
 
 [[crossing]]
 scheme = "qualified"
