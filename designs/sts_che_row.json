@@ -119,7 +119,8 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=row"
+      "+test=row",
+      "+test=ports"
     ]
   },
   "spec": "doc/specification.rst",

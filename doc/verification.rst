@@ -193,23 +193,161 @@ Each run is selected by ``+test=NAME``.
 Row testbench
 -------------
 
-``tb/sts_che_row_tb.sv`` has one run, ``+test=row``. All four copies share
-one ``clk`` and one ``reg_clk``. Copy c gets its row position c in
-``CONTROL`` bits 5 and 4, written first with enable at 0 and then with
-every ``CONTROL`` write of the case. The row case drives the syncs into
-copy 0 and the four sample buses in the same cycle. The bench checks:
+``tb/sts_che_row_tb.sv`` places the four-copy row ``sts_che_row`` as
+``dut`` and reaches each copy only through the row's own pins
+(``cfg_addr_2``, ``bist_select_1`` and so on). All four copies share one
+``clk`` and one ``reg_clk``, with the periods and phases of the top-level
+bench, and ``test_mode``, ``scan_en`` and ``scan_in`` stay at 0 on every
+copy. Copy c gets its row position c in ``CONTROL`` bits 5 and 4, written
+first with enable at 0 and then with every ``CONTROL`` write of the row
+case. The row case drives the syncs into copy 0 and the four sample buses in
+the same cycle. It holds one packet of S = 8 segments, so every copy sends
+one frame of 73 words for it.
 
-- every copy's frames against its own file (``row.frames0`` to
-  ``row.frames3``), its ``COUNTS`` and its packet number,
-- that the row's ``east_`` pins equal copy 0's ``west_`` pins four cycles
-  earlier, in every cycle,
-- that with copy 1 held in compute reset through a whole packet, copies 2
-  and 3 still receive the syncs and produce their frames, and copy 1 sends
-  nothing,
-- that copy 1, once released and configured again, produces its frame with
-  packet number 0 beside the others.
+Each copy has its own register port host, which behaves like the top-level
+one: reads put all ones on ``cfg_wdata``, and the request drops at once
+when the copy's ``reg_rst_n`` falls. Frames are compared with the copy's
+own file (``row.frames0`` to ``row.frames3``), with the packet number moved
+by the packets that the copy has accepted since its last compute reset.
 
-Each copy has the readout and handshake assertions of the top-level bench.
+The rules below hold for every copy in both runs. A watchdog ends a run with
+BENCH FAIL after 1 ms of simulated time.
+
+============================== ================================================
+Rule                           Check
+============================== ================================================
+Top-level rules                Readout word stable, no readout in reset,
+                               four-phase order, register port reset and read
+                               data stable, as in the top-level bench.
+Clock edge                     ``readout_valid``, ``readout_last``,
+                               ``readout_data`` and ``bist_rdata`` are sampled
+                               a quarter period after each edge of ``clk``,
+                               and ``cfg_ack`` and ``cfg_rdata`` likewise on
+                               ``reg_clk``. Both samples of a cycle must
+                               agree. Cycles with the domain's reset low are
+                               skipped, because the reset clears some of these
+                               flops at once.
+Pass-through                   The row's ``east_`` pins equal copy 0's
+                               ``west_`` pins four cycles earlier, in every
+                               cycle.
+BIST read                      ``bist_rdata`` carries the expected word four
+                               cycles after each read and holds in every other
+                               cycle.
+============================== ================================================
+
+Row runs
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``row``
+     - The row case on all four copies. Then the case again with copy 1
+       held in compute reset through the whole packet. Then copy 1 is
+       released and configured again, and the case runs once more.
+     - Every frame, ``COUNTS`` and the packet number of each copy. With
+       copy 1 in reset, copies 2 and 3 still receive the syncs and send
+       their frames, and copy 1 sends nothing. Once configured again, copy 1
+       sends its frame with packet number 0 beside the others.
+   * - ``ports``
+     - Six steps, each on all four copies at once, described below.
+     - As below. Every frame, ``COUNTS`` and packet number are checked
+       after each packet.
+
+The ``ports`` run drives every port of every copy:
+
+1. Registers. The reset values of indexes 0 to 8 are read. A walking one
+   and a walking zero go through ``THRESHOLD_A``, each read back, with the
+   request held 0, 1 or 2 ``reg_clk`` cycles past ``cfg_ack``. The other
+   RW registers take all ones, all zeros, 0xA5A5A5A5 and 0x5A5A5A5A and
+   read back under their masks. Then ``cfg_addr`` is walked over 0x00,
+   0xFF, each index with one bit set and each with one bit clear. The
+   unmapped ones take all ones and read 0, and every mapped register keeps
+   its reset value, also after writes to ``ID``, ``STATUS``, ``COUNTS`` and
+   ``LATENCY`` (0x00000101).
+2. BIST. ``bist_en`` rises, four idle cycles follow, and ``STATUS`` shows
+   bit 2 alone in bits 4 to 0. For every ``bist_select``, 256 writes go in
+   batches over 20 addresses (0x000, 0x1FF, each address with one bit set
+   and each with one bit clear), and every batch is read back. The writes walk a one and a zero across
+   ``bist_wdata`` with a full mask, then across ``bist_mask`` with every
+   data bit flipped. All selects are then read once more at the 20
+   addresses, so that a select which reaches another SRAM or port reads
+   that one's words. A write and a read without ``bist_men`` follow, and
+   neither is performed. Last, word 4 of each of the 16 segment places in
+   every segment SRAM is set to all ones.
+3. Backpressure and SRAM placement. One packet, with ``readout_ready``
+   held low for 30, 45, 60 and 75 cycles inside the frames of copies 0 to
+   3. Then, in BIST, word 4 of every segment place is read. Segments 0 to 7
+   of the packet must be in ``u_segment_mem[0]`` with 0 in bits 63 to 48,
+   and every other place must still hold all ones. A select that swaps
+   two segment SRAMs in every BIST access passes step 2, because each read
+   then goes to the SRAM that the write reached. This step shows it.
+4. BIST against a packet. ``bist_en`` rises on copy 0 during the segments,
+   on copy 1 during the integrity pass (``STATUS`` bit 1 is polled), and on
+   copies 2 and 3 while the readout stalls with word 5 or 9 on offer.
+   Copies 0 and 1 send nothing. Copies 2 and 3 hold the offered word for 40
+   cycles, send it once ``readout_ready`` returns, and end the frame with
+   the aborted frame word and ``readout_last``. ``STATUS`` shows bit 2
+   alone while in BIST, and the next packet number counts the aborted
+   packet.
+5. Resets of one copy alone, in four packets. In packet k a write to
+   ``THRESHOLD_B`` on copy k is raised, and ``rst_n_k`` falls at the first
+   ``clk`` falling edge after the ``reg_clk`` edge that takes the request,
+   before the compute side can serve it, for 10 cycles. In the same packet
+   ``reg_rst_n`` of copy k + 1 (modulo 4) is low for two ``reg_clk``
+   cycles during a read of ``SEGMENTS``. Copy k sends no frame, reads 0 in
+   ``CONTROL``, reads the retried write back once, and restarts its packet
+   numbers at 0 once configured again. The first access after the register
+   port reset reads ``CONTROL`` unchanged, and that copy's frame is whole.
+   The other copies' frames go on unchanged.
+6. A last packet on all four copies.
+
+Row results
+~~~~~~~~~~~
+
+The sign-off measures coverage and draws mutants at the row level from both
+runs. Coverage counts every copy's RTL, with the four copies as one. The
+mutants are drawn in the row's own wiring only, that is at the copies' pins,
+because ``[[mutants.keep]]`` leaves the inside of ``sts_che`` to the macro's
+own sign-off run.
+
+================= ====================== ====================== ==========
+Figure            ``row`` alone          ``row`` and ``ports``  Bar
+================= ====================== ====================== ==========
+Lines             91.9 % (761 of 828)    97.5 % (812 of 833)    90 %
+Branches          88.9 % (328 of 369)    96.0 % (356 of 371)    90 %
+Mutants caught    18 of 30               27 of 30               26 of 30
+Simulated time    67 us                  67 us and 252 us
+================= ====================== ====================== ==========
+
+The two runs take about 1.7 s together. Both also passed by hand from three
+random start states and from all ones, and in a four-state run. A second
+draw of 30 mutants caught 29, and its survivor was again on ``scan_in``.
+
+No port can show the three mutants that survive:
+
+==================================== ==========================================
+Mutant                               Reason
+==================================== ==========================================
+``scan_en_3`` stuck at 0             In the RTL ``scan_en`` reaches only the
+                                     test enable of the clock gates. With
+                                     ``scan_en`` at 0, as function mode
+                                     requires, the mutant is the design itself.
+                                     It could only show in scan shift, and the
+                                     chains exist in the layout netlist alone.
+``scan_in_3[3]`` stuck at 0,         ``scan_in`` is not connected in the RTL,
+``scan_in_0[2]`` inverted            because the chains are stitched in the
+                                     layout.
+==================================== ==========================================
+
+The row bench drives one ``clk`` and one ``reg_clk`` to all four copies, so
+a phase offset between copies is not simulated. It never drives
+``test_mode`` or ``scan_en``, and it checks the segment SRAM contents only
+through word 4 of each segment place.
 
 Reset state
 -----------

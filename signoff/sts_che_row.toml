@@ -103,3 +103,9 @@ input_ns = [0.0, 3.2]
 output_ns = [0.0, 3.2]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# Coverage is measured over the copies as the row bench drives them through
+# the row's pins. Mutants are drawn in the row's own wiring only.
+[[mutants.keep]]
+module = "sts_che"
+reason = "mutants inside the copy are drawn and caught in the macro's own sign-off run"

@@ -3,7 +3,7 @@
 BENCH_OUT := build/bench
 BENCH_PERIOD_NS := 8.012
 BENCH_TESTS := workload drift edges reset_compute reset_register registers bist backpressure
-BENCH_ROW_TESTS := row
+BENCH_ROW_TESTS := row ports
 
 BENCH_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_MODELS := \

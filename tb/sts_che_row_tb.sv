@@ -10,11 +10,18 @@ module sts_che_row_tb;
   localparam int RegDepth = 256;
   localparam int AccessLimit = 4000;
   localparam int LongestFrame = 1 + 64 + 64;
-  localparam real WatchdogNs = 0.4e6;
+  localparam real WatchdogNs = 1.0e6;
+  localparam logic [31:0] IdValue = 32'h4348_4501;
 
+  localparam logic [7:0] RegId = 8'h00;
   localparam logic [7:0] RegControl = 8'h01;
+  localparam logic [7:0] RegSegments = 8'h02;
+  localparam logic [7:0] RegThresholdA = 8'h03;
+  localparam logic [7:0] RegThresholdB = 8'h04;
+  localparam logic [7:0] RegLoop = 8'h05;
   localparam logic [7:0] RegStatus = 8'h06;
   localparam logic [7:0] RegCounts = 8'h07;
+  localparam logic [7:0] RegLatency = 8'h08;
 
   // clocks, one source for every copy
   real clk_period = 8.012;
@@ -59,6 +66,14 @@ module sts_che_row_tb;
   logic [31:0] cfg_wdata [Copies] = '{default: '0};
   wire cfg_ack [Copies];
   wire [31:0] cfg_rdata [Copies];
+  logic bist_en [Copies] = '{default: 1'b0};
+  logic [2:0] bist_select [Copies] = '{default: '0};
+  logic [8:0] bist_addr [Copies] = '{default: '0};
+  logic bist_men [Copies] = '{default: 1'b0};
+  logic bist_wen [Copies] = '{default: 1'b0};
+  logic bist_ren [Copies] = '{default: 1'b0};
+  logic [63:0] bist_wdata [Copies] = '{default: '0};
+  logic [63:0] bist_mask [Copies] = '{default: '0};
   wire [63:0] bist_rdata [Copies];
 
   sts_che_row dut (
@@ -78,8 +93,9 @@ module sts_che_row_tb;
     .readout_last_0 (readout_last[0]), .readout_ready_0 (readout_ready[0]),
     .cfg_req_0 (cfg_req[0]), .cfg_write_0 (cfg_write[0]), .cfg_addr_0 (cfg_addr[0]),
     .cfg_wdata_0 (cfg_wdata[0]), .cfg_ack_0 (cfg_ack[0]), .cfg_rdata_0 (cfg_rdata[0]),
-    .bist_en_0 (1'b0), .bist_select_0 (3'd0), .bist_addr_0 (9'd0), .bist_men_0 (1'b0),
-    .bist_wen_0 (1'b0), .bist_ren_0 (1'b0), .bist_wdata_0 (64'h0), .bist_mask_0 (64'h0),
+    .bist_en_0 (bist_en[0]), .bist_select_0 (bist_select[0]), .bist_addr_0 (bist_addr[0]),
+    .bist_men_0 (bist_men[0]), .bist_wen_0 (bist_wen[0]), .bist_ren_0 (bist_ren[0]),
+    .bist_wdata_0 (bist_wdata[0]), .bist_mask_0 (bist_mask[0]),
     .bist_rdata_0 (bist_rdata[0]),
 
     .clk_1 (clk), .rst_n_1 (rst_n[1]), .reg_clk_1 (reg_clk), .reg_rst_n_1 (reg_rst_n[1]),
@@ -89,8 +105,9 @@ module sts_che_row_tb;
     .readout_last_1 (readout_last[1]), .readout_ready_1 (readout_ready[1]),
     .cfg_req_1 (cfg_req[1]), .cfg_write_1 (cfg_write[1]), .cfg_addr_1 (cfg_addr[1]),
     .cfg_wdata_1 (cfg_wdata[1]), .cfg_ack_1 (cfg_ack[1]), .cfg_rdata_1 (cfg_rdata[1]),
-    .bist_en_1 (1'b0), .bist_select_1 (3'd0), .bist_addr_1 (9'd0), .bist_men_1 (1'b0),
-    .bist_wen_1 (1'b0), .bist_ren_1 (1'b0), .bist_wdata_1 (64'h0), .bist_mask_1 (64'h0),
+    .bist_en_1 (bist_en[1]), .bist_select_1 (bist_select[1]), .bist_addr_1 (bist_addr[1]),
+    .bist_men_1 (bist_men[1]), .bist_wen_1 (bist_wen[1]), .bist_ren_1 (bist_ren[1]),
+    .bist_wdata_1 (bist_wdata[1]), .bist_mask_1 (bist_mask[1]),
     .bist_rdata_1 (bist_rdata[1]),
 
     .clk_2 (clk), .rst_n_2 (rst_n[2]), .reg_clk_2 (reg_clk), .reg_rst_n_2 (reg_rst_n[2]),
@@ -100,8 +117,9 @@ module sts_che_row_tb;
     .readout_last_2 (readout_last[2]), .readout_ready_2 (readout_ready[2]),
     .cfg_req_2 (cfg_req[2]), .cfg_write_2 (cfg_write[2]), .cfg_addr_2 (cfg_addr[2]),
     .cfg_wdata_2 (cfg_wdata[2]), .cfg_ack_2 (cfg_ack[2]), .cfg_rdata_2 (cfg_rdata[2]),
-    .bist_en_2 (1'b0), .bist_select_2 (3'd0), .bist_addr_2 (9'd0), .bist_men_2 (1'b0),
-    .bist_wen_2 (1'b0), .bist_ren_2 (1'b0), .bist_wdata_2 (64'h0), .bist_mask_2 (64'h0),
+    .bist_en_2 (bist_en[2]), .bist_select_2 (bist_select[2]), .bist_addr_2 (bist_addr[2]),
+    .bist_men_2 (bist_men[2]), .bist_wen_2 (bist_wen[2]), .bist_ren_2 (bist_ren[2]),
+    .bist_wdata_2 (bist_wdata[2]), .bist_mask_2 (bist_mask[2]),
     .bist_rdata_2 (bist_rdata[2]),
 
     .clk_3 (clk), .rst_n_3 (rst_n[3]), .reg_clk_3 (reg_clk), .reg_rst_n_3 (reg_rst_n[3]),
@@ -111,8 +129,9 @@ module sts_che_row_tb;
     .readout_last_3 (readout_last[3]), .readout_ready_3 (readout_ready[3]),
     .cfg_req_3 (cfg_req[3]), .cfg_write_3 (cfg_write[3]), .cfg_addr_3 (cfg_addr[3]),
     .cfg_wdata_3 (cfg_wdata[3]), .cfg_ack_3 (cfg_ack[3]), .cfg_rdata_3 (cfg_rdata[3]),
-    .bist_en_3 (1'b0), .bist_select_3 (3'd0), .bist_addr_3 (9'd0), .bist_men_3 (1'b0),
-    .bist_wen_3 (1'b0), .bist_ren_3 (1'b0), .bist_wdata_3 (64'h0), .bist_mask_3 (64'h0),
+    .bist_en_3 (bist_en[3]), .bist_select_3 (bist_select[3]), .bist_addr_3 (bist_addr[3]),
+    .bist_men_3 (bist_men[3]), .bist_wen_3 (bist_wen[3]), .bist_ren_3 (bist_ren[3]),
+    .bist_wdata_3 (bist_wdata[3]), .bist_mask_3 (bist_mask[3]),
     .bist_rdata_3 (bist_rdata[3])
   );
 
@@ -147,6 +166,8 @@ module sts_che_row_tb;
   logic [31:0] counts_file [1];
   int stim_length = 0;
   int stim_packet_syncs = 0;
+  int stim_first_packet = 0;
+  int case_segments = 64;
   int regs_length = 0;
   int frame_total [Copies];
   int frame_start [Copies][FrameLimit];
@@ -181,13 +202,17 @@ module sts_che_row_tb;
     $readmemh({base, ".stim"}, stim);
     stim_length = -1;
     stim_packet_syncs = 0;
+    stim_first_packet = -1;
     for (int i = 0; i < StimDepth; i++) begin
       if (stim[i] == {196{1'b1}}) begin
         stim_length = i;
         break;
       end
-      if (stim[i][195])
+      if (stim[i][195]) begin
+        if (stim_first_packet < 0)
+          stim_first_packet = i;
         stim_packet_syncs++;
+      end
     end
     if (stim_length < 0)
       fail("row.stim has no end marker");
@@ -203,6 +228,10 @@ module sts_che_row_tb;
       end
     if (regs_length < 0)
       fail("row.regs has no end marker");
+    case_segments = 64;
+    for (int i = 0; i < regs_length; i++)
+      if (regs_file[i][39:32] == RegSegments)
+        case_segments = (regs_file[i][6:0] == 0 || regs_file[i][6:0] > 64) ? 64 : int'(regs_file[i][6:0]);
 
     counts_file[0] = '0;
     $readmemh({base, ".counts"}, counts_file);
@@ -242,6 +271,7 @@ module sts_che_row_tb;
 
   // stimulus: the syncs enter copy 0, every copy gets its own sample bus in the same cycle
   bit stim_busy = 1'b0;
+  int stim_line = -1;
 
   task automatic drive_quiet();
     {west_packet_sync, west_segment_sync, west_pulse, west_polarity} = 4'b0000;
@@ -255,6 +285,7 @@ module sts_che_row_tb;
     stim_busy = 1'b1;
     for (int t = 0; t < stim_length; t++) begin
       @(negedge clk);
+      stim_line = t;
       {west_packet_sync, west_segment_sync, west_pulse, west_polarity} = stim[t][195:192];
       for (int c = 0; c < Copies; c++) begin
         sample_i[c] = stim[t][48 * c +: 24];
@@ -263,6 +294,7 @@ module sts_che_row_tb;
     end
     @(negedge clk);
     drive_quiet();
+    stim_line = -1;
     stim_busy = 1'b0;
   endtask
 
@@ -287,6 +319,7 @@ module sts_che_row_tb;
   int expect_until [Copies] = '{default: 0};
   int packet_offset [Copies] = '{default: 0};
   int frames_checked [Copies] = '{default: 0};
+  bit abort_expected [Copies] = '{default: 1'b0};
 
   function automatic void check_frame(input int c);
     int index;
@@ -310,6 +343,27 @@ module sts_che_row_tb;
     want = frame_file[c][base][31:0];
     want[31:24] = want[31:24] + 8'(packet_offset[c]);
     lags = full - 1 - int'(want[14:8]);
+
+    // A frame cut by bist_en ends in the aborted frame word, after a whole prefix of the expected one.
+    if (abort_expected[c]) begin
+      abort_expected[c] = 1'b0;
+      $display("copy %0d: aborted frame of packet %0d, %0d words", c, want[31:24], rx_count[c]);
+      if (rx_words[c][rx_count[c] - 1] !== {want[31:24], 24'h00_0020})
+        fail($sformatf("copy %0d: last word %08h, expected the aborted frame word %08h", c,
+                       rx_words[c][rx_count[c] - 1], {want[31:24], 24'h00_0020}));
+      if (rx_count[c] > full)
+        fail($sformatf("copy %0d: aborted frame of %0d words, longer than the whole frame", c, rx_count[c]));
+      if (rx_count[c] > 1 && got !== want)
+        fail($sformatf("copy %0d: header %08h of the aborted frame, expected %08h", c, got, want));
+      for (int w = 1; w < rx_count[c] - 1 && w < full; w++)
+        if (rx_words[c][w] !== frame_file[c][base + w][31:0]) begin
+          fail($sformatf("copy %0d: word %0d of the aborted frame is %08h, expected %08h", c, w, rx_words[c][w],
+                         frame_file[c][base + w][31:0]));
+          break;
+        end
+      return;
+    end
+
     $display("copy %0d: frame of packet %0d, %0d words, header %08h", c, got[31:24], rx_count[c], got);
 
     if (got === want)
@@ -367,6 +421,45 @@ module sts_che_row_tb;
                      $fell(cfg_ack[c]) |-> !$past(cfg_req[c]))
       else fail($sformatf("copy %0d: cfg_ack fell while the request was still up", c));
 
+    assert property (@(posedge reg_clk) disable iff (!armed)
+                     !reg_rst_n[c] |-> !cfg_ack[c])
+      else fail($sformatf("copy %0d: cfg_ack high during the register port reset", c));
+
+    assert property (@(posedge reg_clk) disable iff (!armed || !reg_rst_n[c])
+                     cfg_ack[c] && $past(cfg_ack[c]) && !cfg_write[c] |-> $stable(cfg_rdata[c]))
+      else fail($sformatf("copy %0d: cfg_rdata changed while cfg_ack was high", c));
+
+    // The host is reset with the register port, so it drops its request at once.
+    always @(negedge reg_rst_n[c])
+      cfg_req[c] = 1'b0;
+
+    // Outputs are sampled a quarter period after both edges of their clock and must agree, so a
+    // copy that runs on the falling edge shows. Cycles with the domain's reset low are skipped,
+    // because the reset clears some of these flops at once.
+    logic [97:0] clk_outputs_high;
+    bit clk_reset_high;
+    logic [32:0] reg_outputs_high;
+    bit reg_reset_high;
+
+    always @(posedge clk) begin
+      #(clk_period / 4.0);
+      clk_outputs_high = {readout_valid[c], readout_last[c], readout_data[c], bist_rdata[c]};
+      clk_reset_high = rst_n[c];
+      #(clk_period / 2.0);
+      if (armed && clk_reset_high && rst_n[c] &&
+          {readout_valid[c], readout_last[c], readout_data[c], bist_rdata[c]} !== clk_outputs_high)
+        fail($sformatf("copy %0d: a readout or BIST output changed after the falling clk edge", c));
+    end
+
+    always @(posedge reg_clk) begin
+      #(reg_clk_period / 4.0);
+      reg_outputs_high = {cfg_ack[c], cfg_rdata[c]};
+      reg_reset_high = reg_rst_n[c];
+      #(reg_clk_period / 2.0);
+      if (armed && reg_reset_high && reg_rst_n[c] && {cfg_ack[c], cfg_rdata[c]} !== reg_outputs_high)
+        fail($sformatf("copy %0d: cfg_ack or cfg_rdata changed after the falling reg_clk edge", c));
+    end
+
   end
 
   task automatic wait_frames(input int limit);
@@ -389,10 +482,10 @@ module sts_che_row_tb;
   endtask
 
   // register port host of one copy
-  task automatic reg_access(input int c, input bit write, input logic [7:0] index, input logic [31:0] data,
-                            output logic [31:0] read_data);
+  int request_linger [Copies] = '{default: 0};
+
+  task automatic reg_start(input int c, input bit write, input logic [7:0] index, input logic [31:0] data);
     int guard;
-    read_data = '0;
     guard = 0;
     do begin
       @(negedge reg_clk);
@@ -401,27 +494,39 @@ module sts_che_row_tb;
         fail($sformatf("copy %0d: cfg_ack never fell before a new access", c));
         return;
       end
-    end while (cfg_ack[c] !== 1'b0);
+    end while (cfg_ack[c] !== 1'b0 || !reg_rst_n[c]);
     cfg_write[c] = write;
     cfg_addr[c] = index;
     cfg_wdata[c] = data;
     cfg_req[c] = 1'b1;
+  endtask
+
+  // A register port reset abandons the access, as it would in the host.
+  task automatic reg_finish(input int c, output logic [31:0] read_data);
+    int guard;
+    read_data = '0;
     guard = 0;
     do begin
       @(negedge reg_clk);
       guard++;
+      if (!reg_rst_n[c])
+        return;
       if (guard > AccessLimit) begin
-        fail($sformatf("copy %0d: no cfg_ack for register %02h", c, index));
+        fail($sformatf("copy %0d: no cfg_ack for register %02h", c, cfg_addr[c]));
         cfg_req[c] = 1'b0;
         return;
       end
     end while (cfg_ack[c] !== 1'b1);
     read_data = cfg_rdata[c];
+    repeat (request_linger[c])
+      @(negedge reg_clk);
     cfg_req[c] = 1'b0;
     guard = 0;
     do begin
       @(negedge reg_clk);
       guard++;
+      if (!reg_rst_n[c])
+        return;
       if (guard > AccessLimit) begin
         fail($sformatf("copy %0d: cfg_ack never fell", c));
         return;
@@ -429,31 +534,62 @@ module sts_che_row_tb;
     end while (cfg_ack[c] !== 1'b0);
   endtask
 
+  task automatic reg_access(input int c, input bit write, input logic [7:0] index, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    reg_start(c, write, index, data);
+    reg_finish(c, read_data);
+  endtask
+
+  task automatic reg_write(input int c, input logic [7:0] index, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(c, 1'b1, index, data, unused);
+  endtask
+
+  // Reads put all ones on cfg_wdata, which must be ignored.
+  task automatic reg_read(input int c, input logic [7:0] index, output logic [31:0] data);
+    reg_access(c, 1'b0, index, 32'hFFFF_FFFF, data);
+  endtask
+
   task automatic reg_expect(input int c, input logic [7:0] index, input logic [31:0] want, input string what);
     logic [31:0] got;
-    reg_access(c, 1'b0, index, 32'h0, got);
+    reg_read(c, index, got);
     if (got !== want)
       fail($sformatf("copy %0d, %s: register %02h reads %08h, expected %08h", c, what, index, got, want));
   endtask
 
+  function automatic logic [31:0] read_mask(input logic [7:0] index);
+    case (index)
+      RegControl: return 32'h0000_0031;
+      RegSegments: return 32'h0000_007F;
+      RegThresholdA: return 32'hFFFF_FFFF;
+      RegThresholdB: return 32'h0000_FFFF;
+      RegLoop: return 32'h0000_0F0F;
+      default: return 32'h0;
+    endcase
+  endfunction
+
   // The row position goes in first, with enable still 0, then the case's writes with the
   // position added to every CONTROL write.
+  logic [31:0] control_value [Copies] = '{default: '0};
+
   task automatic configure(input int c);
     logic [31:0] value;
-    logic [31:0] unused;
-    reg_access(c, 1'b1, RegControl, 32'(c) << 4, unused);
+    reg_write(c, RegControl, 32'(c) << 4);
+    control_value[c] = 32'(c) << 4;
     for (int i = 0; i < regs_length; i++) begin
       value = regs_file[i][31:0];
-      if (regs_file[i][39:32] == RegControl)
+      if (regs_file[i][39:32] == RegControl) begin
         value[5:4] = 2'(c);
-      reg_access(c, 1'b1, regs_file[i][39:32], value, unused);
+        control_value[c] = value & read_mask(RegControl);
+      end
+      reg_write(c, regs_file[i][39:32], value);
     end
   endtask
 
   task automatic check_copy(input int c, input int packets, input string what);
     logic [31:0] status;
     reg_expect(c, RegCounts, counts_file[0], what);
-    reg_access(c, 1'b0, RegStatus, 32'h0, status);
+    reg_read(c, RegStatus, status);
     if (status[15:8] !== 8'(packets))
       fail($sformatf("copy %0d, %s: STATUS next packet number %0d, expected %0d", c, what, status[15:8], packets));
   endtask
@@ -464,8 +600,6 @@ module sts_che_row_tb;
   endtask
 
   task automatic test_row();
-    logic [31:0] unused;
-
     load_row_case();
 
     // every copy at its own row position
@@ -480,7 +614,7 @@ module sts_che_row_tb;
 
     // copy 1 held in reset still passes the syncs to copies 2 and 3
     for (int c = 0; c < Copies; c++)
-      reg_access(c, 1'b1, RegCounts, 32'hFFFF_FFFF, unused);
+      reg_write(c, RegCounts, 32'hFFFF_FFFF);
     @(negedge clk);
     rst_n[1] = 1'b0;
     for (int c = 0; c < Copies; c++)
@@ -500,7 +634,7 @@ module sts_che_row_tb;
     repeat (8) @(negedge clk);
     reg_expect(1, RegControl, 32'h0, "after its compute reset");
     for (int c = 0; c < Copies; c++)
-      reg_access(c, 1'b1, RegCounts, 32'hFFFF_FFFF, unused);
+      reg_write(c, RegCounts, 32'hFFFF_FFFF);
     configure(1);
     for (int c = 0; c < Copies; c++)
       expect_frames(c, (c == 1) ? 0 : 2 * stim_packet_syncs);
@@ -508,6 +642,484 @@ module sts_che_row_tb;
     wait_frames(20000);
     for (int c = 0; c < Copies; c++)
       check_copy(c, (c == 1) ? stim_packet_syncs : 3 * stim_packet_syncs, "after copy 1 joined again");
+  endtask
+
+  // BIST port of one copy
+  localparam int SweepAddresses = 20;
+  localparam int SweepSteps = 256;
+
+  logic [63:0] bist_model [Copies][6][512];
+  logic [63:0] due_value [Copies][5];
+  logic [63:0] due_mask [Copies][5];
+  bit due [Copies][5];
+  logic [63:0] bist_held [Copies] = '{default: '0};
+  bit bist_held_valid [Copies] = '{default: 1'b0};
+  int bist_step [Copies] = '{default: 0};
+
+  function automatic int bist_memory(input logic [2:0] select);
+    return (select < 4) ? int'(select) : 4 + int'(select[0]);
+  endfunction
+
+  function automatic int bist_word(input logic [2:0] select, input logic [8:0] address);
+    return (select < 4) ? int'(address) : int'(address[7:0]);
+  endfunction
+
+  function automatic logic [63:0] bist_width(input logic [2:0] select);
+    return (select < 4) ? {64{1'b1}} : 64'h0000_0000_FFFF_FFFF;
+  endfunction
+
+  // 0, all ones, then one bit set and one bit clear for each of the nine address bits
+  function automatic logic [8:0] sweep_address(input int i);
+    if (i == 0)
+      return 9'h000;
+    if (i == 1)
+      return 9'h1FF;
+    if (i < 11)
+      return 9'(1 << (i - 2));
+    return ~9'(1 << (i - 11));
+  endfunction
+
+  // One cycle of the BIST port of copy c. A read requested in cycle t is compared with want
+  // under check in cycle t + 4, and bist_rdata must hold in every other cycle.
+  task automatic bist_cycle(input int c, input bit enable, input logic [2:0] select, input logic [8:0] address,
+                            input bit men, input bit wen, input bit ren, input logic [63:0] data,
+                            input logic [63:0] mask, input logic [63:0] want, input logic [63:0] check);
+    int slot;
+    int memory;
+    int word;
+
+    @(negedge clk);
+    slot = bist_step[c] % 5;
+    if (due[c][slot]) begin
+      if ((bist_rdata[c] & due_mask[c][slot]) !== (due_value[c][slot] & due_mask[c][slot]))
+        fail($sformatf("copy %0d: bist_rdata %016h four cycles after a read, expected %016h under %016h", c,
+                       bist_rdata[c], due_value[c][slot], due_mask[c][slot]));
+      bist_held[c] = bist_rdata[c];
+      bist_held_valid[c] = 1'b1;
+      due[c][slot] = 1'b0;
+    end else if (bist_held_valid[c] && bist_rdata[c] !== bist_held[c])
+      fail($sformatf("copy %0d: bist_rdata changed to %016h in a cycle with no read, held %016h", c,
+                     bist_rdata[c], bist_held[c]));
+
+    bist_en[c] = enable;
+    bist_select[c] = select;
+    bist_addr[c] = address;
+    bist_men[c] = men;
+    bist_wen[c] = wen;
+    bist_ren[c] = ren;
+    bist_wdata[c] = data;
+    bist_mask[c] = mask;
+
+    memory = bist_memory(select);
+    word = bist_word(select, address);
+    if (enable && men && wen)
+      bist_model[c][memory][word] = (bist_model[c][memory][word] & ~mask | data & mask) & bist_width(select);
+    if (enable && men && ren && !wen) begin
+      due[c][(bist_step[c] + 4) % 5] = 1'b1;
+      due_value[c][(bist_step[c] + 4) % 5] = want;
+      due_mask[c][(bist_step[c] + 4) % 5] = check;
+    end
+    bist_step[c]++;
+  endtask
+
+  task automatic bist_idle(input int c, input bit enable, input int cycles);
+    repeat (cycles)
+      bist_cycle(c, enable, 3'd0, 9'd0, 1'b0, 1'b0, 1'b0, '0, '0, '0, '0);
+  endtask
+
+  task automatic bist_write(input int c, input logic [2:0] select, input logic [8:0] address,
+                            input logic [63:0] data, input logic [63:0] mask);
+    bist_cycle(c, 1'b1, select, address, 1'b1, 1'b1, 1'b0, data, mask, '0, '0);
+  endtask
+
+  task automatic bist_read(input int c, input logic [2:0] select, input logic [8:0] address,
+                           input logic [63:0] want, input logic [63:0] check);
+    bist_cycle(c, 1'b1, select, address, 1'b1, 1'b0, 1'b1, '0, '0, want, check);
+  endtask
+
+  task automatic bist_read_model(input int c, input logic [2:0] select, input logic [8:0] address);
+    bist_read(c, select, address, bist_model[c][bist_memory(select)][bist_word(select, address)], {64{1'b1}});
+  endtask
+
+  // Writes in batches over the sweep addresses, each batch read back: walking one and walking
+  // zero on bist_wdata with a full mask, then on bist_mask with every data bit flipped.
+  task automatic bist_walk(input int c, input logic [2:0] select);
+    int step;
+    int memory;
+    logic [8:0] address;
+    logic [63:0] bit_one;
+    logic [63:0] data;
+    logic [63:0] mask;
+
+    memory = bist_memory(select);
+    step = 0;
+    while (step < SweepSteps) begin
+      for (int i = 0; i < SweepAddresses && step < SweepSteps; i++) begin
+        address = sweep_address(i);
+        bit_one = 64'd1 << (step % 64);
+        case (step / 64)
+          0: begin
+            data = bit_one;
+            mask = {64{1'b1}};
+          end
+          1: begin
+            data = ~bit_one;
+            mask = {64{1'b1}};
+          end
+          2: begin
+            data = ~bist_model[c][memory][bist_word(select, address)];
+            mask = bit_one;
+          end
+          default: begin
+            data = ~bist_model[c][memory][bist_word(select, address)];
+            mask = ~bit_one;
+          end
+        endcase
+        bist_write(c, select, address, data, mask);
+        step++;
+      end
+      for (int i = 0; i < SweepAddresses; i++)
+        bist_read_model(c, select, sweep_address(i));
+    end
+  endtask
+
+  task automatic bist_status(input int c, input logic [4:0] want, input string what);
+    logic [31:0] status;
+    reg_read(c, RegStatus, status);
+    if (status[4:0] !== want)
+      fail($sformatf("copy %0d, %s: STATUS %08h, expected %05b in bits 4 to 0", c, what, status, want));
+  endtask
+
+  task automatic bist_sweep(input int c);
+    bist_idle(c, 1'b1, 4);
+    bist_status(c, 5'b00100, "in BIST");
+    for (int select = 0; select < 8; select++)
+      bist_walk(c, 3'(select));
+
+    // Every select once more after all were written, so that a select which reaches another
+    // SRAM or port reads the other one's words.
+    for (int select = 0; select < 8; select++)
+      for (int i = 0; i < SweepAddresses; i++)
+        bist_read_model(c, 3'(select), sweep_address(i));
+    bist_idle(c, 1'b1, 2);
+
+    // no access without bist_men
+    bist_cycle(c, 1'b1, 3'd1, 9'd0, 1'b0, 1'b1, 1'b0, '0, {64{1'b1}}, '0, '0);
+    bist_cycle(c, 1'b1, 3'd1, 9'd0, 1'b0, 1'b0, 1'b1, '0, '0, '0, '0);
+    bist_read_model(c, 3'd1, 9'd0);
+
+    // all ones in word 4 of every segment place, for the placement check after a packet
+    for (int select = 0; select < 4; select++)
+      for (int place = 0; place < 16; place++)
+        bist_write(c, 3'(select), 9'(32 * place + 4), {64{1'b1}}, {64{1'b1}});
+    bist_idle(c, 1'b1, 5);
+    bist_idle(c, 1'b0, 8);
+  endtask
+
+  // Segment s of a packet lands in word 32 (s mod 16) + i of SRAM s / 16, and word 4 carries 0 in
+  // bits 63 to 48. Every place that the packet did not reach keeps the all-ones word.
+  task automatic bist_placement(input int c);
+    int segment;
+    bist_idle(c, 1'b1, 4);
+    for (int select = 0; select < 4; select++)
+      for (int place = 0; place < 16; place++) begin
+        segment = 16 * select + place;
+        if (segment < case_segments)
+          bist_read(c, 3'(select), 9'(32 * place + 4), 64'h0, 64'hFFFF_0000_0000_0000);
+        else
+          bist_read(c, 3'(select), 9'(32 * place + 4), {64{1'b1}}, {64{1'b1}});
+      end
+    bist_idle(c, 1'b1, 5);
+    bist_idle(c, 1'b0, 8);
+  endtask
+
+  // register port of one copy
+  function automatic logic [7:0] walk_index(input int i);
+    if (i == 0)
+      return 8'h00;
+    if (i == 1)
+      return 8'hFF;
+    if (i < 10)
+      return 8'(1 << (i - 2));
+    return ~8'(1 << (i - 10));
+  endfunction
+
+  task automatic register_sweep(input int c);
+    logic [31:0] reset_values [9];
+    logic [31:0] patterns [4];
+    logic [31:0] bit_one;
+    logic [7:0] index;
+
+    reset_values = '{IdValue, 32'h0, 32'd64, 32'h0, 32'h0, 32'h0000_0301, 32'h0, 32'h0, 32'h0};
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+
+    for (int i = 0; i <= 8; i++)
+      reg_expect(c, 8'(i), reset_values[i], "reset value");
+
+    // walking one and walking zero through the one register with 32 RW bits, with the
+    // request held up to two cycles past cfg_ack
+    for (int b = 0; b < 32; b++) begin
+      request_linger[c] = b % 3;
+      bit_one = 32'd1 << b;
+      reg_write(c, RegThresholdA, bit_one);
+      reg_expect(c, RegThresholdA, bit_one, "walking one");
+      reg_write(c, RegThresholdA, ~bit_one);
+      reg_expect(c, RegThresholdA, ~bit_one, "walking zero");
+    end
+    request_linger[c] = 0;
+
+    for (int i = 1; i <= 5; i++)
+      foreach (patterns[p]) begin
+        reg_write(c, 8'(i), patterns[p]);
+        reg_expect(c, 8'(i), patterns[p] & read_mask(8'(i)), "read back");
+      end
+    for (int i = 1; i <= 5; i++)
+      reg_write(c, 8'(i), reset_values[i]);
+
+    // Walking one and walking zero on cfg_addr. The unmapped indexes take all ones and read 0,
+    // and none of them may reach a mapped register.
+    for (int i = 0; i < 18; i++) begin
+      index = walk_index(i);
+      if (index > RegLatency)
+        reg_write(c, index, 32'hFFFF_FFFF);
+    end
+    for (int i = 0; i < 18; i++) begin
+      index = walk_index(i);
+      reg_expect(c, index, (index <= RegLatency) ? reset_values[index] : 32'h0, "walking index");
+    end
+
+    // read-only and RW1C registers take writes without effect
+    reg_write(c, RegId, 32'hFFFF_FFFF);
+    reg_write(c, RegStatus, 32'hFFFF_FFFF);
+    reg_write(c, RegCounts, 32'hFFFF_FFFF);
+    reg_write(c, RegLatency, 32'h0000_0101);
+    for (int i = 0; i <= 8; i++)
+      reg_expect(c, 8'(i), reset_values[i], "after the writes to unmapped and read-only indexes");
+  endtask
+
+  // readout backpressure during a frame
+  task automatic stall_readout(input int c, input int after_words, input int cycles);
+    int waited;
+    waited = 0;
+    while (rx_count[c] < after_words && waited < 40000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (rx_count[c] < after_words) begin
+      fail($sformatf("copy %0d: no frame reached word %0d", c, after_words));
+      return;
+    end
+    readout_ready[c] = 1'b0;
+    repeat (cycles)
+      @(negedge clk);
+    readout_ready[c] = 1'b1;
+  endtask
+
+  // bist_en while the frame stalls with a word on offer: that word moves once the readout is
+  // ready again, then the aborted frame word ends the frame
+  task automatic abort_frame(input int c, input int after_words);
+    int waited;
+    stall_readout(c, after_words, 6);
+    readout_ready[c] = 1'b0;
+    if (readout_valid[c] !== 1'b1)
+      fail($sformatf("copy %0d: no word on offer in the stalled frame", c));
+    bist_en[c] = 1'b1;
+    repeat (40)
+      @(negedge clk);
+    abort_expected[c] = 1'b1;
+    readout_ready[c] = 1'b1;
+    waited = 0;
+    while (abort_expected[c] && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (abort_expected[c]) begin
+      fail($sformatf("copy %0d: the aborted frame never ended", c));
+      abort_expected[c] = 1'b0;
+    end
+    bist_status(c, 5'b00100, "after the aborted frame");
+    bist_en[c] = 1'b0;
+    repeat (8)
+      @(negedge clk);
+  endtask
+
+  task automatic abort_collection(input int c, input int line);
+    while (stim_line < line)
+      @(negedge clk);
+    bist_en[c] = 1'b1;
+    repeat (40)
+      @(negedge clk);
+    bist_status(c, 5'b00100, "after bist_en during the segments");
+    bist_en[c] = 1'b0;
+    repeat (8)
+      @(negedge clk);
+  endtask
+
+  task automatic abort_integrity(input int c);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(c, RegStatus, status);
+      polls++;
+    end while (status[1] !== 1'b1 && polls < 400);
+    if (status[1] !== 1'b1) begin
+      fail($sformatf("copy %0d: the integrity pass was never seen running", c));
+      return;
+    end
+    @(negedge clk);
+    bist_en[c] = 1'b1;
+    repeat (40)
+      @(negedge clk);
+    bist_status(c, 5'b00100, "after bist_en during the integrity pass");
+    bist_en[c] = 1'b0;
+    repeat (8)
+      @(negedge clk);
+  endtask
+
+  // A compute reset that lands after the request went up at reg_clk but before the compute side
+  // can have served it, so the write is retried and performed once after the reset.
+  task automatic compute_reset_in_write(input int c, input int line, input logic [31:0] value);
+    logic [31:0] unused;
+    while (stim_line < line)
+      @(negedge clk);
+    reg_start(c, 1'b1, RegThresholdB, value);
+    @(posedge reg_clk);
+    @(negedge clk);
+    rst_n[c] = 1'b0;
+    repeat (10)
+      @(negedge clk);
+    rst_n[c] = 1'b1;
+    reg_finish(c, unused);
+  endtask
+
+  // A register port reset during a read abandons it. The first access after the reset must
+  // complete with the right data.
+  task automatic register_reset_in_read(input int c, input int line);
+    while (stim_line < line)
+      @(negedge clk);
+    reg_start(c, 1'b0, RegSegments, 32'hFFFF_FFFF);
+    repeat (2)
+      @(negedge reg_clk);
+    reg_rst_n[c] = 1'b0;
+    repeat (2)
+      @(negedge reg_clk);
+    reg_rst_n[c] = 1'b1;
+    reg_expect(c, RegControl, control_value[c], "first access after its register port reset");
+  endtask
+
+  int packets_in [Copies] = '{default: 0};
+
+  task automatic clear_counts();
+    for (int c = 0; c < Copies; c++)
+      reg_write(c, RegCounts, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic reset_alone(input int k);
+    int target;
+    logic [31:0] value;
+
+    target = (k + 1) % Copies;
+    value = 32'h0000_3C00 + 32'(k);
+    clear_counts();
+    for (int c = 0; c < Copies; c++)
+      if (c != k)
+        expect_frames(c, packets_in[c]);
+    fork
+      play_stim();
+      compute_reset_in_write(k, stim_first_packet + 300, value);
+      register_reset_in_read(target, stim_first_packet + 600);
+    join
+    wait_frames(20000);
+
+    for (int c = 0; c < Copies; c++)
+      packets_in[c] = (c == k) ? 0 : packets_in[c] + 1;
+    reg_expect(k, RegControl, 32'h0, "after its compute reset");
+    reg_expect(k, RegThresholdB, value, "write retried after the compute reset");
+    for (int c = 0; c < Copies; c++)
+      check_copy(c, packets_in[c], $sformatf("with copy %0d reset alone", k));
+    reg_expect(target, RegControl, control_value[target], "after its register port reset");
+    configure(k);
+  endtask
+
+  task automatic test_ports();
+    load_row_case();
+    foreach (bist_model[c, m, w])
+      bist_model[c][m][w] = '0;
+    foreach (due[c, s])
+      due[c][s] = 1'b0;
+
+    // every register bit and index on each copy
+    fork
+      register_sweep(0);
+      register_sweep(1);
+      register_sweep(2);
+      register_sweep(3);
+    join
+
+    // every SRAM through every select on each copy
+    fork
+      bist_sweep(0);
+      bist_sweep(1);
+      bist_sweep(2);
+      bist_sweep(3);
+    join
+
+    // one packet with the readout stalled during every frame, then the SRAM placement
+    for (int c = 0; c < Copies; c++) begin
+      configure(c);
+      expect_frames(c, 0);
+    end
+    fork
+      play_stim();
+      stall_readout(0, 3, 30);
+      stall_readout(1, 13, 45);
+      stall_readout(2, 23, 60);
+      stall_readout(3, 33, 75);
+    join
+    wait_frames(20000);
+    for (int c = 0; c < Copies; c++) begin
+      packets_in[c] = 1;
+      check_copy(c, packets_in[c], "after the stalled frames");
+    end
+    fork
+      bist_placement(0);
+      bist_placement(1);
+      bist_placement(2);
+      bist_placement(3);
+    join
+
+    // bist_en during the segments, the integrity pass and two stalled frames
+    clear_counts();
+    expect_frames(2, packets_in[2]);
+    expect_frames(3, packets_in[3]);
+    fork
+      play_stim();
+      abort_collection(0, stim_first_packet + 3 * 128 + 50);
+      abort_integrity(1);
+      abort_frame(2, 5);
+      abort_frame(3, 9);
+    join
+    wait_frames(20000);
+    for (int c = 0; c < Copies; c++) begin
+      packets_in[c]++;
+      check_copy(c, packets_in[c], "after the aborts");
+    end
+
+    // each copy reset alone while the others run
+    for (int k = 0; k < Copies; k++)
+      reset_alone(k);
+
+    // all four again
+    clear_counts();
+    for (int c = 0; c < Copies; c++)
+      expect_frames(c, packets_in[c]);
+    play_stim();
+    wait_frames(20000);
+    for (int c = 0; c < Copies; c++) begin
+      packets_in[c]++;
+      check_copy(c, packets_in[c], "after the resets");
+    end
   endtask
 
   initial begin
@@ -529,10 +1141,11 @@ module sts_che_row_tb;
       reg_rst_n[c] = 1'b1;
     repeat (4) @(negedge reg_clk);
 
-    if (test_name == "row")
-      test_row();
-    else
-      fail($sformatf("unknown test %s", test_name));
+    case (test_name)
+      "row": test_row();
+      "ports": test_ports();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
 
     repeat (20) @(negedge clk);
     for (int c = 0; c < Copies; c++)
