@@ -2,6 +2,9 @@
 include = "signoff/sts_che_row.limits.toml"
 design = "designs/sts_che_row.json"
 
+# The row owns no cells of its own, only the four copies.
+cells = 4
+
 [timing]
 depth_derates = "the copies' views carry the 5% derates of their own clock insertion, so the row adds no late derate on them and derates their early delay arcs by 0.95/1.05 for hold"
 
@@ -109,3 +112,10 @@ load_ff = 20
 [[mutants.keep]]
 module = "sts_che"
 reason = "mutants inside the copy are drawn and caught in the macro's own sign-off run"
+
+# Each copy synchronizes its own asynchronous inputs, which the copy's own
+# crossing check judges.
+[[crossing]]
+scheme = "other"
+from = ["rst_n_*", "reg_rst_n_*"]
+reason = "resets of each copy, released inside the copy through its own synchronizers"
