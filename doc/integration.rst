@@ -1,7 +1,7 @@
 Integration notes for sts_che
 =============================
 
-``sts_che`` is a hard macro of 1,445.76 by 1,806.84 um in IHP SG13G2. The
+``sts_che`` is a hard macro of 1,448.64 by 1,810.62 um in IHP SG13G2. The
 chip places four copies in a row, abutted west to east, and each copy takes
 its samples, clocks, resets and register port from the south edge. This
 note gives what the chip needs to place, feed, clock and time the copies.
@@ -27,15 +27,15 @@ by 0.20 um. Within a group, buses run from bit 0 at the west end.
 ================================ ======= ==================== =================
 Group (west to east)             Edge    x or y (um)          Pitch (um)
 ================================ ======= ==================== =================
-``bist_rdata`` to ``bist_en``    south   x 141.12 to 538.56   1.92
-``cfg_rdata`` to ``cfg_ack``     south   x 540.48 to 682.56   1.92
-``reg_clk``, ``reg_rst_n``       south   x 684.48, 686.40
-``test_mode``, ``scan_en``       south   x 688.32, 690.24
-``scan_in[7:0]``                 south   x 692.16 to 705.60   1.92
-``scan_out[7:0]``                south   x 707.52 to 720.96   1.92
-``clk``, ``rst_n``               south   x 722.88, 723.84
-``sample_i``, ``sample_q``       south   x 725.76 to 1109.28  8.16, by bit
-``readout_ready`` to ``_data``   south   x 1117.44 to 1394.88 8.16
+``bist_rdata`` to ``bist_en``    south   x 142.56 to 540.00   1.92
+``cfg_rdata`` to ``cfg_ack``     south   x 541.92 to 684.00   1.92
+``reg_clk``, ``reg_rst_n``       south   x 685.92, 687.84
+``test_mode``, ``scan_en``       south   x 689.76, 691.68
+``scan_in[7:0]``                 south   x 693.60 to 707.04   1.92
+``scan_out[7:0]``                south   x 708.96 to 722.40   1.92
+``clk``, ``rst_n``               south   x 724.32, 725.28
+``sample_i``, ``sample_q``       south   x 727.20 to 1110.72  8.16, by bit
+``readout_ready`` to ``_data``   south   x 1118.88 to 1396.32 8.16
 ``west_polarity`` to ``_sync``   west    y 60.06 to 89.88     10.08 (approx.)
 ``east_polarity`` to ``_sync``   east    y 60.06 to 89.88     same as west
 ================================ ======= ==================== =================
@@ -65,9 +65,12 @@ net:
 ====== ========= =================================== =====================
 Net    Layer     Strap centres x (um)                Extent y (um)
 ====== ========= =================================== =====================
-VDD    TopMetal1 66.78 + 75.6 k, k = 0 to 18          11.12 to 1,795.72
-VSS    TopMetal1 28.98 + 75.6 k, k = 0 to 18          10.71 to 1,796.13
+VDD    TopMetal1 66.78 + 75.6 k, k = 0 to 18          11.12 to 1,799.50
+VSS    TopMetal1 28.98 + 75.6 k, k = 0 to 18          10.71 to 1,799.50
 ====== ========= =================================== =====================
+
+The four VDD straps at each end (k = 0 to 3 and 15 to 18) reach 0.41 um
+further north, to 1,799.91 um.
 
 Below them the Metal5 straps (37.8 um pitch) and the Metal1 rails run out
 to the west and east edges at the same heights in every copy, so abutted
@@ -78,9 +81,15 @@ The chip feeds the macro from TopMetal2. We assume horizontal TopMetal2
 straps of each net every 75.6 um, so that the macro is fed at a square
 lattice of crossings with its own TopMetal1 straps of the same net. The
 macro's IR drop limit of 2.5% (the rest of the 3% per rail belongs to the
-row) holds for this feed only. The drop at this feed pitch has not been
-analysed yet, so a wider chip pitch needs a new run of the macro's own IR
-check first.
+row) holds for this feed only. Sign-off feeds the macro at those crossings
+(456 points on VDD and 437 on VSS) and finds a static drop of 0.84 mV on
+VDD and 0.79 mV on VSS, 0.07% of the 1.2 V supply. A wider chip pitch
+needs a new run of the macro's own IR check first.
+
+The macro draws 32.3 mW at the typical corner in the sustained workload
+of the testbench, of which 6.8 mW is in the clock network and 2.2 mW in
+the SRAMs. That activity comes from a simulation without cell delays, so
+glitch power is not included.
 
 Clocks
 ------
@@ -99,20 +108,35 @@ of those arrivals over all sinks of the clock, SRAM clock pins included.
 ============================== =========== =========== ===========
 Figure, slow corner            ``clk``     ``reg_clk`` Limit
 ============================== =========== =========== ===========
-Register sinks                 5,655       46
+Register sinks                 5,697       87
 SRAM clock pins                16
-Insertion, registers           2.116 to    0.371 to
-                               2.354 ns    0.373 ns
-Insertion, SRAM clock pins     1.936 to
-                               2.014 ns
-Mean register insertion        2.220 ns    0.372 ns
-Largest insertion              2.354 ns    0.373 ns    2.7 ns
-Skew over all sinks            0.418 ns    0.002 ns    0.6 ns
+Insertion, registers           2.012 to    0.453 to
+                               2.217 ns    0.460 ns
+Insertion, SRAM clock pins     1.815 to
+                               1.896 ns
+Mean register insertion        2.090 ns    0.456 ns
+Largest insertion              2.217 ns    0.460 ns    2.7 ns
+Skew over all sinks            0.402 ns    0.007 ns    0.6 ns
 ============================== =========== =========== ===========
 
-The SRAM clock pins lead the latest register by 0.34 to 0.42 ns. That lead
+The SRAM clock pins lead the latest register by 0.32 to 0.40 ns. That lead
 is chosen after the tree is built, from the trunk net whose arrival keeps
 the whole spread within the 0.6 ns limit less a 0.2 ns margin for routing.
+
+Sign-off extracts the layout again at each corner and measures the clock
+arrival that it holds the port registers to. The chip can balance the
+copies on these means at the typical and fast corners too:
+
+============================== =========== =========== ===========
+Mean arrival (ns)              slow        typical     fast
+============================== =========== =========== ===========
+``clk``                        2.073       1.323       0.891
+``reg_clk``                    0.443       0.279       0.188
+============================== =========== =========== ===========
+
+At the slow corner sign-off reports a ``clk`` skew of 0.230 ns. The skew
+of our own check is the spread over every sink, the early SRAM clock pins
+included, and that is the figure held to the 0.6 ns limit.
 
 Row timing
 ----------
@@ -192,11 +216,11 @@ smallest table index:
 ===================== ======== ========= ========
 Arc from ``clk`` (ns) slow     typical   fast
 ===================== ======== ========= ========
-``east_polarity``     2.704    1.747     1.201
-``east_pulse``        2.734    1.765     1.213
-``east_segment_sync`` 3.424    2.227     1.536
-``east_packet_sync``  3.159    2.063     1.428
-``readout_data[0]``   3.229    2.107     1.451
+``east_polarity``     2.580    1.693     1.185
+``east_pulse``        2.587    1.698     1.188
+``east_segment_sync`` 3.506    2.287     1.579
+``east_packet_sync``  2.805    1.832     1.275
+``readout_data[0]``   3.101    2.020     1.394
 ===================== ======== ========= ========
 
 LEF abstract
@@ -213,8 +237,8 @@ The row
 ~~~~~~~
 
 ``make row`` builds the row's DEF from the abstract and its GDS from the
-macro's GDS. Copy c is placed at x = c x 1,445.76 um, unturned, which gives
-an outline of 5,783.04 by 1,806.84 um. Every port X of copy c becomes the
+macro's GDS. Copy c is placed at x = c x 1,448.64 um, unturned, which gives
+an outline of 5,794.56 by 1,810.62 um. Every port X of copy c becomes the
 row port X_c (``sample_i_2[5]``, ``clk_3``), except the ``west_`` ports of
 copy 0 and the ``east_`` ports of copy 3, which keep their names. The
 script checks the row's 1,560 signal ports bit for bit against the row
@@ -231,8 +255,8 @@ seam, the drawn metal that reaches the seam line from either side:
 Seam join                  At each of the three seams
 ========================== ==================================================
 pass-through pins, Metal3  4 of 4 pairs meet, over 0.2 um along the seam
-rails, Metal1              473 shapes meet at the same heights
-straps, Metal5             94 shapes meet at the same heights
+rails, Metal1              474 shapes meet at the same heights
+straps, Metal5             95 shapes meet at the same heights
 ========================== ==================================================
 
 Row timing check
@@ -241,23 +265,25 @@ Row timing check
 The row is timed from the views with ``constraints/sts_che_row_func.sdc``
 and propagated clocks, as sign-off does. With ideal clocks the timer moves
 each copy's clock pin ahead by the clock tree delay that its view gives,
-late at the launch and early at the capture, and at the fast corner a seam
-path then read 0.4 ns better for setup than flat timing gives.
+late at the launch and early at the capture. On the first routed layout a
+seam path at the fast corner then read 0.4 ns better for setup than flat
+timing gave (run record Seam timing from the views and flat).
 
 Our own check, ``make check-row``, times the row at each corner twice: once
 from the views, and once flat from the copy's final netlist and its SPEF,
 read for each copy with ``read_spef -path``. Each copy's SPEF ends its port
 nets at the copy's edge, so the flat run then reads the 12 seam nets once
 more, each joined from the two copies' port nets at its seam. Without that,
-the receiving copy's wire on a seam net counts as bare capacitance, and the
-long ``west_segment_sync`` net read about 30 ps too fast. The flat run
-drops the row's two instance derates, so that the 5% derates reach every
-cell and wire of the copies, as in the copy's own constraints. The copies'
-clocks enter on separate ports and share no clock path, so neither run has
-pessimism to remove. The check lists every path from ``east_`` of copy c to
-the registers behind ``west_`` of copy c + 1, for setup and hold (588 flat
-paths at each corner), takes the worst slack for each seam pin and check,
-and fails where the two runs differ by more than 50 ps.
+the receiving copy's wire on a seam net counts as bare capacitance, and on
+the first routed layout the long ``west_segment_sync`` net read about 30 ps
+too fast. The flat run drops the row's two instance derates, so that
+the 5% derates reach every cell and wire of the copies, as in the copy's
+own constraints. The copies' clocks enter on separate ports and share no
+clock path, so neither run has pessimism to remove. The check lists every
+path from ``east_`` of copy c to the registers behind ``west_`` of copy
+c + 1, for setup and hold (588 flat paths at each corner), takes the worst
+slack for each seam pin and check, and fails where the two runs differ by
+more than 50 ps.
 
 The worst seam paths at each corner, which are the same on all three seams:
 
@@ -265,9 +291,9 @@ The worst seam paths at each corner, which are the same on all three seams:
 Corner  Setup, views / flat (ns) Hold, views / flat (ns)  Largest
                                                           difference (ps)
 ======= ======================== ======================== ================
-slow    4.074 / 4.088            1.069 / 1.069            14.2
-typical 5.411 / 5.411            0.634 / 0.635            12.4
-fast    6.199 / 6.199            0.392 / 0.393            11.0
+slow    3.818 / 3.829            0.932 / 0.933            11.4
+typical 5.262 / 5.272            0.581 / 0.582            10.2
+fast    6.105 / 6.114            0.374 / 0.375            9.1
 ======= ======================== ======================== ================
 
 The worst hold path at every corner is ``polarity`` into the next copy's
@@ -300,9 +326,9 @@ bypassed. There are eight chains, each from ``scan_in[i]`` to
 ============ =========== ======
 Chain        Clock       Flops
 ============ =========== ======
-0            ``clk``     807
-1 to 6       ``clk``     808
-7            ``reg_clk`` 46
+0            ``clk``     813
+1 to 6       ``clk``     814
+7            ``reg_clk`` 87
 ============ =========== ======
 
 The chains are stitched by location, so their order follows the layout

@@ -448,14 +448,15 @@ On the final netlist all eight chains pass:
 ====== ======= ====== ========== ============
 Chain  Clock   Length Seen after Bits checked
 ====== ======= ====== ========== ============
-0      clk     807    807        825
-1 to 6 clk     808    808        824 each
-7      reg_clk 46     46         1,586
+0      clk     813    813        831
+1 to 6 clk     814    814        830 each
+7      reg_clk 87     87         1,557
 ====== ======= ====== ========== ============
 
-The run takes 1,632 shift cycles and about a second. While the bench was
-written, two broken copies of the netlist were run. In one, the scan data
-pin of flop 400 of chain 3 was tied to 0, and chain 3 failed with no
+The run takes 1,644 shift cycles and about a second. While the bench was
+written, two broken copies of the netlist of the first routed layout,
+whose ``clk`` chains held 807 and 808 flops, were run. In one, the scan
+data pin of flop 400 of chain 3 was tied to 0, and chain 3 failed with no
 matching delay. In the other, flop 299 of chain 5 was bypassed, and chain 5
 was seen after 807 cycles instead of 808. Both runs failed.
 

@@ -2,34 +2,36 @@ Flow runs
 =========
 
 Each row is a run of the flow that decided something, and each has a short
-record of its own in this folder under the title given here. Timing is at
-the slow corner (1.08 V, 125 C) under the functional constraints, with
-their uncertainties and 5% derates, estimated parasitics and ideal clocks,
-or extracted wires and the built clock tree for a routed run.
-Hold before the clock tree is shown for the record only. Overflow is the
-density overflow at the end of global placement, and for a routed run the
-count of global route edges with more wires than tracks. DRC is the
-router's violation count after detailed routing. Area is the cells and
-SRAMs together after repair, or after routing without fill for a routed
-run. A dash marks a figure that the run did not produce or that was not
-kept.
+record of its own in this folder under the title given here, unless a note
+says otherwise. Timing is at the slow corner (1.08 V, 125 C) under the
+functional constraints, with their uncertainties and 5% derates, estimated
+parasitics and ideal clocks, or extracted wires and the built clock tree
+for a routed run. Hold before the clock tree is shown for the record only.
+Overflow is the density overflow at the end of global placement, and for a
+routed run the count of global route edges with more wires than tracks.
+DRC is the router's violation count after detailed routing. Area is the
+cells and SRAMs together after repair, or after routing without fill for a
+routed run. A dash marks a figure that the run did not produce or that was
+not kept.
 
-======================================== ========= ========= ======== ====== ======== ===== =====
-Run                                      Stage     WNS (ns)  TNS (ns) Hold   Overflow DRC   Area
-                                                                      (ns)                  (mm2)
-======================================== ========= ========= ======== ====== ======== ===== =====
-First synthesis and the outline          synthesis +0.17 (1) 0        \-     \-       \-    1.287
-Views shared with sign-off (kit views)   repair    +0.597    0        -0.64  \-       \-    \-
-SRAM read registers, placed by the tool  repair    +0.381    0        -0.64  0.10     \-    1.411
-SRAM read registers, at the DOUT pins    repair    +0.462    0        -0.62  0.10     \-    1.410
-1P SRAM view, the kit's                  repair    +0.405    0        -0.62  0.10     \-    1.411
-Early sign-off check of the constraints  repair    \-        \-       \-     \-       \-    \-
-Extraction rules for the views           views     -8.066(2) \-       -0.256 \-       \-    \-
-Seam timing from the views and flat      row check \-  (3)   \-       \-     \-       \-    \-
-SRAM channels at global route            grt       +0.874    0        +0.168 0        \-    \-
-Early SRAM clock                         route     +0.670    0        +0.163 0        0     1.430
-Layout sign-off, first routed layout     sign-off  +0.465(4) 0        +0.035 0        0     1.430
-======================================== ========= ========= ======== ====== ======== ===== =====
+====================================================== ========= ========= ======== ========= ======== ===== =====
+Run                                                    Stage     WNS (ns)  TNS (ns) Hold (ns) Overflow DRC   Area
+                                                                                                             (mm2)
+====================================================== ========= ========= ======== ========= ======== ===== =====
+First synthesis and the outline                        synthesis +0.17 (1) 0        \-        \-       \-    1.287
+Views shared with sign-off (kit views)                 repair    +0.597    0        -0.64     \-       \-    \-
+SRAM read registers, placed by the tool                repair    +0.381    0        -0.64     0.10     \-    1.411
+SRAM read registers, at the DOUT pins                  repair    +0.462    0        -0.62     0.10     \-    1.410
+1P SRAM view, the kit's                                repair    +0.405    0        -0.62     0.10     \-    1.411
+Early sign-off check of the constraints                repair    \-        \-       \-        \-       \-    \-
+Extraction rules for the views                         views     -8.066(2) \-       -0.256    \-       \-    \-
+Seam timing from the views and flat                    row check \-  (3)   \-       \-        \-       \-    \-
+SRAM channels at global route                          grt       +0.874    0        +0.168    0        \-    \-
+Early SRAM clock                                       route     +0.670    0        +0.163    0        0     1.430
+Layout sign-off, first routed layout                   sign-off  +0.465(4) 0        +0.035    0        0     1.430
+Register bus held on reg_clk, hold at both corners (6) route     +0.776    0        +0.078(5) 0        0     1.438
+Register bus held on reg_clk, hold at both corners (6) sign-off  +0.798(4) 0        +0.044    0        0     1.438
+====================================================== ========= ========= ======== ========= ======== ===== =====
 
 (1) The synthesis estimate of the layout, not a timed placement.
 
@@ -42,8 +44,16 @@ record gives the differences.
 (4) Sign-off's own extraction, worst over both modes and the three
 corners. Hold is the fast corner's.
 
-The last full run, from a clean build folder, took these times on 8
-threads:
+(5) From this run on, the layout stages time and repair the slow and fast
+corners together, so hold is the worse of the two, here the fast corner's.
+
+(6) The register port change and the runs that led to it are recorded in
+First full sign-off runs. The sign-off row is the full command on the
+rebuilt layout, which gave SIGNOFF PASS.
+
+These times on 8 threads are from a full run from a clean build folder up
+to the repaired placement, at the time of the early sign-off check of the
+constraints:
 
 ================= ========
 Step              Time (s)
@@ -60,8 +70,9 @@ equivalence       10.9
 picture           3.8
 ================= ========
 
-The layout stages after repair, each run on its own from the repaired
-placement, took these times on 8 threads:
+The layout stages after repair took these times on 8 threads for the
+first routed layout (record Layout sign-off, first routed layout), each run
+on its own from the repaired placement:
 
 ================= ========
 Step              Time (s)
@@ -75,3 +86,5 @@ final             3.2
 gds               5.4
 check-clock       56.1
 ================= ========
+
+Neither table holds the times of the rebuilt layout.
