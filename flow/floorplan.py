@@ -94,6 +94,12 @@ aspect = float(env["CORE_ASPECT_RATIO"])
 core_area = (cell_area + macro_area) / utilization
 core_width = math.ceil(math.sqrt(core_area / aspect) / site_width) * site_width
 core_height = math.ceil(aspect * core_width / row_height) * row_height
+
+# From the RTL freeze on the core is fixed, so later netlists keep the
+# outline that the chip has placed.
+if env.get("CORE_WIDTH") and env.get("CORE_HEIGHT"):
+    core_width = float(env["CORE_WIDTH"])
+    core_height = float(env["CORE_HEIGHT"])
 margin = float(env["CORE_MARGIN"])
 margin_x = math.ceil(margin / site_width) * site_width
 margin_y = math.ceil(margin / row_height) * row_height
