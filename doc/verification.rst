@@ -478,8 +478,9 @@ Running
 description, the PDK's own SRAM models in place with ``FUNCTIONAL``
 defined, and a behavioural model of the clock-gate cell
 (``tb/cells/sg13g2_slgcp_1.v``). That model serves our own runs only,
-because the sign-off brings its own cell models. Runs that fail on the
-current RTL are listed in ``tb/pending``.
+because the sign-off brings its own cell models. A run that fails on the
+current RTL is listed in ``signoff/pending``, the project's one list of
+open items.
 
 ``make -f tb/bench.mk reset-state`` and ``make -f tb/bench.mk scan-shift``
 run the two checks above, with logs in ``build/verif/``. The scan shift

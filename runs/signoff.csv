@@ -1,0 +1,20 @@
+name,figure,value
+sts_che,bench_segment_update_cycles,109
+sts_che,cell_area_um2,644589
+sts_che,core_area_um2,2.55404e+06
+sts_che,die_area_um2,2.62294e+06
+sts_che,excepted_endpoints,1434
+sts_che,exceptions,28
+sts_che,hold_slack_ns,0.044272
+sts_che,max_delays_ns,54.053
+sts_che,period_ns,8.012
+sts_che,power_mw,32.2656
+sts_che,setup_slack_ns,0.79803
+sts_che,synth_cells,27938
+sts_che,timed_endpoints,25806
+sts_che,wire_length_um,2.81428e+06
+sts_che_row,cell_area_um2,0
+sts_che_row,core_area_um2,1.04917e+07
+sts_che_row,die_area_um2,1.04917e+07
+sts_che_row,synth_cells,0
+sts_che_row,wire_length_um,0

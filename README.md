@@ -1,0 +1,113 @@
+# Seneca-CHE
+
+Seneca-CHE is the STS channel estimator of a UWB secure-ranging receiver,
+hardened as an IHP SG13G2 macro (`sts_che`) at 124.8 MHz. The chip places
+four copies in a row (`sts_che_row`), one for each antenna. A copy
+correlates four complex samples per cycle against the expected STS polarity
+in 64 lag accumulators, tracks the residual carrier drift from segment to
+segment with a second-order loop, adds each phase-corrected 512-chip segment
+into a combined channel impulse response, checks every stored segment
+against the final result, and streams the result frame out over
+valid/ready. It holds six SRAMs and about 28,000 cells.
+
+![Routed layout of sts_che](runs/sts_che_final.png)
+
+The routed macro, 1,448.64 by 1,810.62 um, from the layout run at commit
+`fd02d16` (`make picture`).
+
+## Targets
+
+The macro's figures come from its full sign-off run (`make signoff-macro`)
+and our own checks on the layout built from commit `fd02d16`. The row's
+come from `make check-row` on the same layout. The macro signs off
+(SIGNOFF PASS). The row does not: the sign-off command stops on a level
+that owns no wire, so those checks stand open as `tool:` rows in
+`signoff/pending`, with our own checks in their place (see Status).
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Setup, func and shift, slow and fast corners, 5% OCV | slack at least 0 | +0.798 ns (func, slow) | sign-off, slack |
+| Hold, func and shift, every corner | slack at least 0 | +0.044 ns (func, fast) | sign-off, slack |
+| Clock insertion at the slow corner, every sink | at most 2.7 ns | 2.249 ns at most, 2.073 ns mean | `make check-clock`; sign-off, clocks |
+| Clock skew, SRAM clock pins included | at most 0.6 ns | 0.402 ns | `make check-clock` |
+| Static IR drop in the macro | at most 2.5% of each rail | 0.07% (0.84 mV), fed at the assumed TopMetal2 crossings | sign-off, ir |
+| Segment update, last sample to last combined write | at most 128 cycles | 109 cycles | testbench workload (`FIGURE segment_update_cycles`) |
+| Row, views against flat timing across every seam | within 50 ps at every corner | 11.4 ps (slow), 10.2 ps (typical), 9.1 ps (fast) | `make check-row` |
+| Cells | about 32,000 planned (ceiling 64,000) | 27,938 after synthesis, LAGS = 64 | sign-off, size |
+| Starting utilization | 54% | 53.91% | `flow/floorplan.py` |
+| Outline height over width | 1.25 | 1.2516 (core) | `flow/floorplan.py` |
+| DRC and LVS (kit decks, no waiver) | clean | 0 violations; LVS matches | sign-off, drc and lvs |
+| Coverage | 90% of lines and branches | 99.3% and 98.7% | sign-off, coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off, mutants |
+
+Power on the sustained workload is 32.3 mW at the typical corner.
+
+## RTL freeze
+
+The RTL is frozen at commit `fd02d16`. At that commit the floorplan script
+measured a starting utilization of 53.91% and a die of 1,448.64 by
+1,810.62 um (core 1,428.48 by 1,787.94 um). Later RTL changes need a reason
+from a report, a review or a failing test.
+
+## Status
+
+Closed: the specification and the two reviews' cases, the bit-exact model
+and its vectors, the RTL at LAGS = 64, the testbenches (eight runs at the
+macro, two at the row), the constraints by mode, the flow from synthesis to
+GDS with scan chains, clock trees and routing, the hand-off views (GDS,
+LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC by
+`make handoff`), the row's DEF and GDS, the row timing check, the
+four-state reset check and the gate-level scan shift through all eight
+chains. The macro passes the sign-off command in full.
+
+Open: the row's layout and timing checks in the sign-off command
+(parasitics, slack, clocks, electrical, sdc, constrained, corners,
+exceptions, power, ir, routing, antenna, drc, lvs). The row joins its
+copies by abutment and owns no wire, and the command stops on it
+("extraction found no routed net", "the database holds no routed wire").
+Each stands in `signoff/pending` with the check of our own that stands in:
+`make check-row` for the row's timing, `flow/check_seams.py` for the seams
+in the merged GDS, the row's early constraint check in CI, and the macro's
+own run for what lies inside each copy. No testbench run fails, so
+`signoff/pending` is the one list of open items.
+
+## Using it
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs the model checks, `signoff run --only lock,design,bench,coverage,mutants`
+on `sts_che` and `--only lock,design,bench` on `sts_che_row`, the flow of
+`sts_che` through repair with its constraint, floorplan and equivalence
+checks, and `signoff run --early` on the placed `sts_che` and on the row's
+netlist.
+
+`make signoff` rebuilds every level from a clean checkout to GDS, runs the
+sign-off command on the macro and the row, and runs our own checks
+(floorplan, equivalence, clock, four-state reset, scan shift, row timing).
+Other targets: `make bench` and `make bench-row` (the testbenches alone),
+`make layout` (the macro to GDS), `make views`, `make row`,
+`make check-row`, `make handoff`, `make picture`.
+
+Tools needed: the `signoff` command (the project's sign-off), Verilator,
+OpenROAD, KLayout, Python 3 with numpy and pytest, and the team's
+synthesis, layout, simulation and equivalence tools, whose versions,
+commands and steps are in tools/README.rst. The IHP SG13G2 kit is read from
+`$PDK_ROOT` and the flow platform's views from `$FLOW_HOME`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| doc/ | specification, interface, integration notes, design review table, verification plan |
+| rtl/ | SystemVerilog, one module per file |
+| tb/ | testbenches and their make include |
+| model/ | bit-exact reference model and the generator of the vectors |
+| tests/cases/ | vectors written by the model |
+| constraints/ | SDC by level and mode |
+| flow/ | floorplan, power grid, scan, placement, clock tree, routing, views and row scripts, settings by stage |
+| tools/ | everything that names the team's own tools |
+| signoff/ | sign-off configurations, locked limits, generated IR feed points, `signoff/pending` |
+| designs/ | design descriptions read by the sign-off command |
+| runs/ | run table, run records, sign-off figures, layout pictures |
