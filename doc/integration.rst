@@ -178,8 +178,9 @@ File                                 Contents
 ``sts_che_func.sdc``                 functional constraints of the copy
 ==================================== ==========================================================
 
-The functional constraints source the sign-off command's SDC helper for
-their port budgets, so they are read where that helper is installed.
+The functional constraints source the sign-off command's SDC procedures
+(``/opt/signoff/sdc.tcl``) for their port budgets, so they are read where
+that command is installed.
 
 Liberty views
 ~~~~~~~~~~~~~

@@ -10,7 +10,7 @@ ANGLE_TABLE = (8192, 4836, 2555, 1297, 651, 326, 163, 81,
 ROTATION_START = 19860
 
 
-# Integer helpers
+# Integer arithmetic
 
 def wrap(value, bits):
     """Two's complement wrap of value to a signed field of the given width."""
