@@ -450,10 +450,14 @@ Registers and the handshake
 
 The register file sits on ``clk``. The ``reg_clk`` side holds the request
 flop, the read data flops and ``cfg_ack``. Everything between the domains
-crosses through ``che_sync`` (two flops). Address, write data and the write
-bit are held stable by the host while the request is up, and the compute
-side holds the read data stable while its acknowledge is up, so they cross
-without synchronizers.
+crosses through ``che_sync`` (two flops). The ``reg_clk`` side copies the
+write bit, address and write data into its own flops as it raises the
+request and holds them until the access is done, and the compute side takes
+that copy into ``clk`` flops in the cycle after the synchronized request
+rises, then performs the access one cycle later. The compute side holds the
+read data stable while its acknowledge is up. Both buses therefore cross
+from flop to flop without synchronizers, each qualified by a synchronizer
+of its own domain.
 
 The ``reg_clk`` side runs this sequence:
 
