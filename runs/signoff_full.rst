@@ -79,3 +79,56 @@ The row's first full run failed most checks, for three causes:
 - Coverage (88.9% of branches) and mutants (16 of 30) are drawn over the
   row's own wiring, which a single packet per copy does not exercise. The
   row testbench gains a run that drives every port of every copy.
+
+Macro, rebuilt layout
+---------------------
+
+With the held bus and hold repaired at both corners, the whole macro was
+rebuilt from synthesis and the third run passed every check:
+
+.. code-block:: text
+
+   PASS  crossings    7 of 7 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          11 of 11 items passed, 510 s
+   PASS  drc          3 of 3 items passed, 1188 s
+   figures: setup_slack_ns=0.79803 hold_slack_ns=0.044272 power_mw=32.266
+   SIGNOFF PASS sts_che: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It ran with ``--record``, which wrote the main figures to runs/signoff.csv.
+
+Row, after the macro passed
+---------------------------
+
+The row's testbench gained its ports run, and the row's configuration now
+counts the four copies as its cells and names the copies' resets as
+crossings that each copy synchronizes itself. With the macro passed, the
+row's bench, coverage (96.0% of branches), mutants (27 of 30), gate-level
+runs, crossings and levels pass. The checks that need the row's own wires
+still stop:
+
+.. code-block:: text
+
+   ERROR parasitics   error run: extraction found no routed net
+   ERROR routing      error rules: the layout holds no routed net; give the
+                      database from after detailed routing
+   ERROR drc          error run: the database holds no routed wire
+   SIGNOFF OPEN sts_che_row (not signed off): 16 passed; open: routing, antenna,
+   power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+   constrained, exceptions
+
+Each of these stands in signoff/pending as a ``tool:`` row, with the check
+of our own that stands in for it. Not tried yet: giving the row's DEF a
+short wire on every seam and port net so that extraction has something to
+read, which would also make the command run the kit's DRC on the row's
+GDS, about four times the macro's 20 minutes.
+
+============================== ============ ============ ============
+Figure                         Macro, 1st   Macro, 3rd   Row, last
+============================== ============ ============ ============
+verdict                        FAIL         PASS         OPEN
+setup WNS, worst corner        +0.465 ns    +0.798 ns    not run
+hold WNS, worst corner         +0.035 ns    +0.044 ns    not run
+seam difference, worst corner  14.2 ps      11.4 ps      (make check-row)
+============================== ============ ============ ============
