@@ -49,8 +49,10 @@ B3   serious  Sixteen multipliers put the design near 40,000   Eight multipliers
 B4   minor    Two CORDIC iterations a cycle miss the period.   One iteration a cycle.                           placement timing run
 B5   minor    The 1P read path keeps about 0.65 ns.            Read registers right at DOUT.                    placement timing run
 B6   minor    Pins mirrored against the units.                 One west-to-east order that follows the units.   floorplan check
-B7   minor    IR split to a level with no metal.               Rails and straps meet at the seams; the macro    not run yet (grid and
-                                                               is fed at the chip's TopMetal2 crossings.        IR come with routing)
+B7   minor    IR split to a level with no metal.               Rails and straps meet at the seams; the macro    sign-off ir at the
+                                                               is fed at the chip's TopMetal2 crossings.        TopMetal2 crossings
+                                                                                                                (0.07%); ``make row``
+                                                                                                                seam check
 ==== ======== ================================================ ================================================ ==========================
 
 Second review
