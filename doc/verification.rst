@@ -190,6 +190,29 @@ Each run is selected by ``+test=NAME``.
        third frame is lost, and the frame stalled in slot 1 arrives whole.
      - Specification: Result slots, Readout. Review E4, R5.
 
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The macro's sign-off run catches 27 of 30 mutants over all modules and 19
+of 20 in control logic. We read each survivor against the RTL and found no
+port at which it can show:
+
+==================================== ==========================================
+Mutant                               Reason
+==================================== ==========================================
+``u_segment_mem[1].read_enable``     With the enable low the SRAM ignores it,
+stuck at 1                           and during a write it only puts the word
+                                     being written on DOUT, which no reader
+                                     takes in the cycle after a write.
+``u_tracking.segment_index`` never   It is loaded at every segment start and
+reset                                read only after one.
+``u_integrity.abort`` stuck at 0 in  The pass issues one more read after an
+the read issue                       abort. Reads change nothing, and the idle
+                                     pass drops the data.
+``tracking_busy`` reset to 1         The busy flag feeds only the dump bank's
+                                     assertion, which mutants leave out.
+==================================== ==========================================
+
 Row testbench
 -------------
 
