@@ -132,3 +132,15 @@ setup WNS, worst corner        +0.465 ns    +0.798 ns    not run
 hold WNS, worst corner         +0.035 ns    +0.044 ns    not run
 seam difference, worst corner  14.2 ps      11.4 ps      (make check-row)
 ============================== ============ ============ ============
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` in a fresh clone of commit ``2855fd7`` rebuilt the macro
+from synthesis to GDS, the views, the row and the hand-off set, and ran
+every step: 13 passed, 0 failed. The layout came out the same as the one
+recorded above (setup +0.798 ns, hold +0.044 ns, row seam difference
+11.4 ps), the macro's run gave ``SIGNOFF PASS sts_che: 30 passed`` with its
+figures within 2% of runs/signoff.csv, and the row's gave ``SIGNOFF OPEN``
+with every open check on a ``tool:`` row.
+

@@ -86,6 +86,9 @@ netlist.
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 sign-off command on the macro and the row, and runs our own checks
 (floorplan, equivalence, clock, four-state reset, scan shift, row timing).
+From a fresh clone of commit `2855fd7` it passed all 13 steps, with the
+macro at SIGNOFF PASS and the row at SIGNOFF OPEN (run record First full
+sign-off runs).
 Other targets: `make bench` and `make bench-row` (the testbenches alone),
 `make layout` (the macro to GDS), `make views`, `make row`,
 `make check-row`, `make handoff`, `make picture`.
