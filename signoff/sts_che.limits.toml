@@ -80,3 +80,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_segment_update_cycles"
 max = 128
+
+# outline fixed at RTL freeze: 1,448.64 by 1,810.62 um die, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2622937

@@ -72,3 +72,8 @@ modes = ["func"]
 output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_2"
 load_ff = 10
+
+# four abutted copies of the outline fixed at RTL freeze: 5,794.56 by 1,810.62 um
+[[goal]]
+figure = "die_area_um2"
+max = 10491747
