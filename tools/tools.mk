@@ -32,9 +32,9 @@ empty :=
 space := $(empty) $(empty)
 equiv_list = $(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))
 
-.PHONY: eqcheck
-EQUIV_TARGET = eqcheck
-eqcheck: $(EQUIV_DIR)/passed
+.PHONY: equivalence
+EQUIV_TARGET = equivalence
+equivalence: $(EQUIV_DIR)/passed
 
 $(OUT)/equivalence.stamp: $(EQUIV_NETLIST) $(OUT)/synth.v FORCE
 	$(call stamp,$(EQUIV_NETLIST) $(OUT)/synth.v $(RTL_FILES) $(SLOW_LIB_FILES) tools/eqcheck.yaml tools/eqcheck_netlist.py,$(EQUIV_CLOCKS) $(EQUIV_HELD) $(EQUIV_REMOVED) $(EQUIV_WALL))
