@@ -340,7 +340,7 @@ handoff: views $(OUT)/final.gds $(OUT)/final.v
 # Full sign-off: every level from a clean checkout to GDS, the sign-off
 # command on each, and our own checks. Every step runs even when an earlier
 # one fails, and the last line counts them.
-SIGNOFF_STEPS = layout check-floorplan eqcheck power-sources reset-state scan-shift \
+SIGNOFF_STEPS = layout check-floorplan equivalence power-sources reset-state scan-shift \
     signoff-macro synth-row views row check-row handoff signoff-row
 
 .PHONY: power-sources signoff-macro signoff-row signoff
