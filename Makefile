@@ -288,18 +288,28 @@ $(VIEWS_OUT)/sts_che.lef: $(VIEW_SOURCE) flow/view_lef.tcl
 	VIEW_DEF=$(VIEW_SOURCE) $(RUN_ROW_LAYOUT) flow/view_lef.tcl > $(VIEWS_OUT)/sts_che_lef.log 2>&1 || \
 	    { tail -20 $(VIEWS_OUT)/sts_che_lef.log; exit 1; }
 
-# The row: DEF from the copies' abstract, GDS from their layout
+# The row, from the hand-off set alone: DEF from the copies' LEF, GDS
+# from their GDS
 row: $(ROW_OUT)/final.def $(ROW_OUT)/final.gds
 
-$(ROW_OUT)/final.def: $(VIEWS_OUT)/sts_che.lef $(ROW_OUT)/synth.v flow/row.tcl
+$(ROW_OUT)/final.def: $(HANDOFF_OUT)/sts_che.lef $(ROW_OUT)/synth.v flow/row.tcl
 	ROW_MACRO_LEF=$< ROW_NETLIST=$(ROW_OUT)/synth.v $(RUN_ROW_LAYOUT) flow/row.tcl > $(ROW_OUT)/row.log 2>&1 || \
 	    { tail -20 $(ROW_OUT)/row.log; exit 1; }
 	cat $(ROW_OUT)/seams.txt
 
-$(ROW_OUT)/final.gds: $(ROW_OUT)/final.def $(OUT)/final.gds flow/gds.py flow/check_seams.py
-	OUT=$(ROW_OUT) DESIGN_NAME=sts_che_row MACRO_LEFS=$(abspath $(VIEWS_OUT)/sts_che.lef) GDS_FILES=$(abspath $(OUT)/final.gds) \
+$(ROW_OUT)/final.gds: $(ROW_OUT)/final.def $(HANDOFF_OUT)/sts_che.gds flow/gds.py flow/check_seams.py
+	OUT=$(ROW_OUT) DESIGN_NAME=sts_che_row MACRO_LEFS=$(abspath $(HANDOFF_OUT)/sts_che.lef) \
+	    GDS_FILES=$(abspath $(HANDOFF_OUT)/sts_che.gds) \
 	    $(PYTHON_EXE) flow/gds.py > $(ROW_OUT)/gds.log 2>&1 || { tail -20 $(ROW_OUT)/gds.log; exit 1; }
 	$(PYTHON_EXE) flow/check_seams.py $@ --copy sts_che --top sts_che_row
+
+# The kit's DRC deck on strips across every seam and along the row's
+# edges, because the sign-off command reads the copies as black boxes
+ROW_DRC_OUT = $(ROW_OUT)/drc
+.PHONY: check-row-drc
+check-row-drc: $(ROW_OUT)/final.gds flow/check_row_drc.py
+	rm -rf $(ROW_DRC_OUT)
+	$(PYTHON_EXE) flow/check_row_drc.py $< --out $(ROW_DRC_OUT) --threads $(ROW_THREADS)
 
 # Seam paths at each corner, from the views and flat from the copies'
 # netlist and parasitics, with the seam nets joined across the copies
@@ -326,7 +336,12 @@ $(ROW_CHECK_OUT)/flat_%.tsv: $(VIEWS_OUT)/sts_che_%.spef $(ROW_CHECK_OUT)/seams_
 	    { tail -20 $(ROW_CHECK_OUT)/flat_$*.log; exit 1; }
 
 # What chip integration receives, with Liberty and SPEF named by corner
-handoff: views $(OUT)/final.gds $(OUT)/final.v
+handoff: $(HANDOFF_OUT)/SHA256SUMS
+
+$(HANDOFF_OUT)/sts_che.lef $(HANDOFF_OUT)/sts_che.gds: $(HANDOFF_OUT)/SHA256SUMS ;
+
+$(HANDOFF_OUT)/SHA256SUMS: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/sts_che_$(corner).lib) $(VIEWS_OUT)/sts_che.lef \
+    $(OUT)/final.gds $(OUT)/final.v $(SDC_FUNC)
 	rm -rf $(HANDOFF_OUT)
 	mkdir -p $(HANDOFF_OUT)
 	cp $(OUT)/final.gds $(HANDOFF_OUT)/sts_che.gds
@@ -341,7 +356,7 @@ handoff: views $(OUT)/final.gds $(OUT)/final.v
 # command on each, and our own checks. Every step runs even when an earlier
 # one fails, and the last line counts them.
 SIGNOFF_STEPS = layout check-floorplan equivalence power-sources reset-state scan-shift \
-    signoff-macro synth-row views row check-row handoff signoff-row
+    signoff-macro synth-row views handoff row check-row-drc check-row signoff-row
 
 .PHONY: power-sources signoff-macro signoff-row signoff
 

@@ -41,13 +41,31 @@ proc pin_shapes {copy mterm} {
     return $shapes
 }
 
+# A row port lies on its copy's pin. Extraction stops on a port shape that
+# lies wholly inside a cell's pin (ODB-0420), so the port shape reaches one
+# manufacturing grid step further into the row than the pin. It is a pin
+# shape only: the wire below stays inside the copy's pin.
 proc add_port {net name copy mterm io_type} {
     set bterm [odb::dbBTerm_create $net $name]
     $bterm setIoType $io_type
     $bterm setSigType [$net getSigType]
+    set step [[$::db getTech] getManufacturingGrid]
+    set die [$::block getDieArea]
     foreach shape [pin_shapes $copy $mterm] {
+        lassign $shape layer x0 y0 x1 y1
+        if {$y0 == [$die yMin]} {
+            incr y1 $step
+        } elseif {$y1 == [$die yMax]} {
+            incr y0 -$step
+        } elseif {$x0 == [$die xMin]} {
+            incr x1 $step
+        } elseif {$x1 == [$die xMax]} {
+            incr x0 -$step
+        } else {
+            error "port $name: pin of copy $copy does not reach the row's edge"
+        }
         set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin {*}$shape
+        odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
         $bpin setPlacementStatus FIRM
     }
 }
@@ -109,6 +127,53 @@ foreach {name type} {VDD POWER VSS GROUND} {
     }
 }
 
+# Joints as routed wires
+# Every signal net of the row gets one straight wire on its pins' layer,
+# drawn inside the pins it joins: across the seam from the east_ pin of one
+# copy to the west_ pin of the next, and along the copy pin under a row
+# port. It adds no metal beyond the pins, and it gives extraction, timing
+# and the decks a routed net to read.
+set wires 0
+set encoder [odb::dbWireEncoder]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        set copy [string range [[$iterm getInst] getName] 7 end]
+        lappend boxes {*}[pin_shapes $copy [$iterm getMTerm]]
+    }
+    set layers [lsort -unique [lmap box $boxes {[lindex $box 0] getName}]]
+    if {[llength $layers] != 1} {
+        error "net [$net getName]: pins on layers {$layers}, expected one"
+    }
+    set layer [lindex $boxes 0 0]
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 4}]]
+    set wire_width [$layer getWidth]
+    set horizontal [expr {$x1 - $x0 > $y1 - $y0}]
+    set across [expr {$horizontal ? $y1 - $y0 : $x1 - $x0}]
+    if {$across != $wire_width} {
+        error "net [$net getName]: pins $across wide on [$layer getName], whose wires are $wire_width"
+    }
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath $layer ROUTED
+    if {$horizontal} {
+        set y [expr {($y0 + $y1) / 2}]
+        $encoder addPoint [expr {$x0 + $wire_width / 2}] $y
+        $encoder addPoint [expr {$x1 - $wire_width / 2}] $y
+    } else {
+        set x [expr {($x0 + $x1) / 2}]
+        $encoder addPoint $x [expr {$y0 + $wire_width / 2}]
+        $encoder addPoint $x [expr {$y1 - $wire_width / 2}]
+    }
+    $encoder end
+    incr wires
+}
+
 # The row's ports are those of the row netlist, bit for bit
 set file [open $::env(ROW_NETLIST)]
 set netlist [read $file]
@@ -136,6 +201,7 @@ if {[llength $missing] || [llength $extra]} {
 
 set report [open $out/seams.txt w]
 puts $report "row [format %.2f [expr {4.0 * $width / $units}]] x [format %.2f [expr {1.0 * $height / $units}]] um, [llength $ports] signal ports"
+puts $report "$wires signal nets joined by a routed wire"
 set faults 0
 
 # Seam pins: east_ of copy c and west_ of copy c + 1 touch at the seam and

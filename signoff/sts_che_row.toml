@@ -5,6 +5,9 @@ design = "designs/sts_che_row.json"
 # The row owns no cells of its own, only the four copies.
 cells = 4
 
+# The decks read four copies' layout, about four times the macro's time.
+patience = 5
+
 [timing]
 depth_derates = "the copies' views carry the 5% derates of their own clock insertion, so the row adds no late derate on them and derates their early delay arcs by 0.95/1.05 for hold"
 
