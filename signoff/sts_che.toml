@@ -1,5 +1,5 @@
 # STS channel estimator macro: implementation side of the sign-off
-include = ["signoff/sts_che.limits.toml", "signoff/sts_che.power.toml"]
+include = ["signoff/sts_che.limits.toml", "signoff/sts_che.power.toml", "signoff/sts_che.faults.toml"]
 design = "designs/sts_che.json"
 
 [files]

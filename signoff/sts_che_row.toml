@@ -1,12 +1,9 @@
 # Row of four abutted copies: implementation side of the sign-off
-include = "signoff/sts_che_row.limits.toml"
+include = ["signoff/sts_che_row.limits.toml", "signoff/sts_che_row.faults.toml"]
 design = "designs/sts_che_row.json"
 
 # The row owns no cells of its own, only the four copies.
 cells = 4
-
-# The decks read four copies' layout, about four times the macro's time.
-patience = 5
 
 [timing]
 depth_derates = "the copies' views carry the 5% derates of their own clock insertion, so the row adds no late derate on them and derates their early delay arcs by 0.95/1.05 for hold"
