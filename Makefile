@@ -335,19 +335,66 @@ $(ROW_CHECK_OUT)/flat_%.tsv: $(VIEWS_OUT)/sts_che_%.spef $(ROW_CHECK_OUT)/seams_
 	    $(RUN_ROW_LAYOUT) flow/check_row.tcl > $(ROW_CHECK_OUT)/flat_$*.log 2>&1 || \
 	    { tail -20 $(ROW_CHECK_OUT)/flat_$*.log; exit 1; }
 
+# Hand-off constraints: plain SDC for each mode and corner, with the port
+# delays resolved on the routed layout, and their check against the
+# layout's own timing. The hand-off side reads only the hand-off set and
+# the kit's Liberty, in the open timer.
+HANDOFF_SDC_OUT = build/handoff_sdc
+HANDOFF_MODES = func shift
+HANDOFF_CASES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+RUN_TIMER = openroad -no_init -no_splash -threads $(ROW_THREADS) -exit
+RUN_HANDOFF_TIMER = sta -no_init -no_splash -threads $(ROW_THREADS) -exit
+HANDOFF_SDCS = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_SDC_OUT)/sts_che_$(case).sdc)
+HANDOFF_SDC_INPUTS = $(VIEW_SOURCE) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/sts_che_$(corner).spef) $(SDC_FUNC) $(SDC_SHIFT)
+case_mode = $(word 1,$(subst _, ,$(1)))
+case_corner = $(word 2,$(subst _, ,$(1)))
+
+.PHONY: check-handoff check-lef
+$(HANDOFF_SDC_OUT)/sts_che_%.sdc: $(HANDOFF_SDC_INPUTS) flow/handoff_sdc.tcl
+	@mkdir -p $(@D)
+	HANDOFF_MODE=$(call case_mode,$*) HANDOFF_CORNER=$(CORNER_$(call case_corner,$*)) \
+	    HANDOFF_SOURCE_SDC=constraints/$(DESIGN_NAME)_$(call case_mode,$*).sdc HANDOFF_SDC=$@ \
+	    HANDOFF_LIB_FILES="$(call corner_libs,$(call case_corner,$*))" HANDOFF_DEF=$(VIEW_SOURCE) \
+	    HANDOFF_SPEF=$(VIEWS_OUT)/sts_che_$(call case_corner,$*).spef $(RUN_TIMER) flow/handoff_sdc.tcl \
+	    > $(HANDOFF_SDC_OUT)/sts_che_$*.log 2>&1 || { tail -20 $(HANDOFF_SDC_OUT)/sts_che_$*.log; exit 1; }
+	grep '^reference' $(HANDOFF_SDC_OUT)/sts_che_$*.log
+
+check-handoff: $(foreach case,$(HANDOFF_CASES),$(HANDOFF_SDC_OUT)/layout_$(case).tsv $(HANDOFF_SDC_OUT)/handoff_$(case).tsv)
+	python3 flow/check_handoff_sdc.py $(HANDOFF_SDC_OUT) --modes $(HANDOFF_MODES) --corners $(VIEW_CORNERS) \
+	    > $(HANDOFF_SDC_OUT)/summary.txt; status=$$?; cat $(HANDOFF_SDC_OUT)/summary.txt; exit $$status
+
+$(HANDOFF_SDC_OUT)/layout_%.tsv: $(HANDOFF_SDC_INPUTS) flow/check_handoff_sdc.tcl
+	@mkdir -p $(@D)
+	CHECK_METHOD=layout CHECK_TABLE=$@ CHECK_LIB_FILES="$(call corner_libs,$(call case_corner,$*))" \
+	    CHECK_DEF=$(VIEW_SOURCE) CHECK_SPEF=$(VIEWS_OUT)/sts_che_$(call case_corner,$*).spef \
+	    CHECK_SDC=constraints/$(DESIGN_NAME)_$(call case_mode,$*).sdc \
+	    $(RUN_TIMER) flow/check_handoff_sdc.tcl > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
+
+$(HANDOFF_SDC_OUT)/handoff_%.tsv: $(HANDOFF_OUT)/SHA256SUMS flow/check_handoff_sdc.tcl
+	@mkdir -p $(@D)
+	CHECK_METHOD=handoff CHECK_TABLE=$@ CHECK_LIB_FILES="$(call corner_libs,$(call case_corner,$*))" \
+	    CHECK_NETLIST=$(HANDOFF_OUT)/sts_che.v CHECK_SPEF=$(HANDOFF_OUT)/sts_che_$(CORNER_$(call case_corner,$*)).spef \
+	    CHECK_SDC=$(HANDOFF_OUT)/sts_che_$(call case_mode,$*)_$(CORNER_$(call case_corner,$*)).sdc \
+	    $(RUN_HANDOFF_TIMER) flow/check_handoff_sdc.tcl > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
+
+# The hand-off LEF against the hand-off GDS: size, pins and obstructions
+check-lef: $(HANDOFF_OUT)/sts_che.lef $(HANDOFF_OUT)/sts_che.gds flow/check_lef.py
+	$(PYTHON_EXE) flow/check_lef.py $(HANDOFF_OUT)/sts_che.lef $(HANDOFF_OUT)/sts_che.gds --threads $(ROW_THREADS)
+
 # What chip integration receives, with Liberty and SPEF named by corner
 handoff: $(HANDOFF_OUT)/SHA256SUMS
 
 $(HANDOFF_OUT)/sts_che.lef $(HANDOFF_OUT)/sts_che.gds: $(HANDOFF_OUT)/SHA256SUMS ;
 
 $(HANDOFF_OUT)/SHA256SUMS: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/sts_che_$(corner).lib) $(VIEWS_OUT)/sts_che.lef \
-    $(OUT)/final.gds $(OUT)/final.v $(SDC_FUNC)
+    $(OUT)/final.gds $(OUT)/final.v $(HANDOFF_SDCS)
 	rm -rf $(HANDOFF_OUT)
 	mkdir -p $(HANDOFF_OUT)
 	cp $(OUT)/final.gds $(HANDOFF_OUT)/sts_che.gds
 	cp $(OUT)/final.v $(HANDOFF_OUT)/sts_che.v
 	cp $(VIEWS_OUT)/sts_che.lef $(HANDOFF_OUT)/sts_che.lef
-	cp $(SDC_FUNC) $(HANDOFF_OUT)/sts_che_func.sdc
+	$(foreach case,$(HANDOFF_CASES),cp $(HANDOFF_SDC_OUT)/sts_che_$(case).sdc \
+	    $(HANDOFF_OUT)/sts_che_$(call case_mode,$(case))_$(CORNER_$(call case_corner,$(case))).sdc;)
 	$(foreach corner,$(VIEW_CORNERS),cp $(VIEWS_OUT)/sts_che_$(corner).lib $(HANDOFF_OUT)/sts_che_$(CORNER_$(corner)).lib;)
 	$(foreach corner,$(VIEW_CORNERS),cp $(VIEWS_OUT)/sts_che_$(corner).spef $(HANDOFF_OUT)/sts_che_$(CORNER_$(corner)).spef;)
 	cd $(HANDOFF_OUT) && sha256sum * > SHA256SUMS && cat SHA256SUMS
@@ -356,7 +403,7 @@ $(HANDOFF_OUT)/SHA256SUMS: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/sts_che
 # command on each, and our own checks. Every step runs even when an earlier
 # one fails, and the last line counts them.
 SIGNOFF_STEPS = layout check-floorplan equivalence power-sources reset-state scan-shift \
-    signoff-macro synth-row views handoff row check-row-drc check-row signoff-row
+    signoff-macro synth-row views handoff check-handoff check-lef row check-row-drc check-row signoff-row
 
 .PHONY: power-sources signoff-macro signoff-row signoff
 
