@@ -377,6 +377,19 @@ $(HANDOFF_SDC_OUT)/handoff_%.tsv: $(HANDOFF_OUT)/SHA256SUMS flow/check_handoff_s
 	    CHECK_SDC=$(HANDOFF_OUT)/sts_che_$(call case_mode,$*)_$(CORNER_$(call case_corner,$*)).sdc \
 	    $(RUN_HANDOFF_TIMER) flow/check_handoff_sdc.tcl > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
 
+# Clock insertion at each corner for the integration notes, on the
+# parasitics that the macro's sign-off run extracted
+INSERTION_OUT = build/clock_insertion
+.PHONY: clock-insertion
+clock-insertion: $(OUT)/final.def $(SDC_FUNC) flow/clock_insertion.tcl
+	@mkdir -p $(INSERTION_OUT)
+	$(foreach corner,$(VIEW_CORNERS),INSERTION_CORNER=$(CORNER_$(corner)) INSERTION_OUT=$(INSERTION_OUT) \
+	    INSERTION_LIB_FILES="$(call corner_libs,$(corner))" INSERTION_DEF=$(OUT)/final.def \
+	    INSERTION_SPEF=$(SIGNOFF_OUT)/sts_che/parasitics/$(CORNER_$(corner)).spef INSERTION_SDC=$(SDC_FUNC) \
+	    $(RUN_TIMER) flow/clock_insertion.tcl > $(INSERTION_OUT)/$(CORNER_$(corner)).log 2>&1 || \
+	    { tail -20 $(INSERTION_OUT)/$(CORNER_$(corner)).log; exit 1; };)
+	cat $(foreach corner,$(VIEW_CORNERS),$(INSERTION_OUT)/$(CORNER_$(corner)).tsv)
+
 # The hand-off LEF against the hand-off GDS: size, pins and obstructions
 check-lef: $(HANDOFF_OUT)/sts_che.lef $(HANDOFF_OUT)/sts_che.gds flow/check_lef.py
 	$(PYTHON_EXE) flow/check_lef.py $(HANDOFF_OUT)/sts_che.lef $(HANDOFF_OUT)/sts_che.gds --threads $(ROW_THREADS)
@@ -403,7 +416,7 @@ $(HANDOFF_OUT)/SHA256SUMS: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/sts_che
 # command on each, and our own checks. Every step runs even when an earlier
 # one fails, and the last line counts them.
 SIGNOFF_STEPS = layout check-floorplan equivalence power-sources reset-state scan-shift \
-    signoff-macro synth-row views handoff check-handoff check-lef row check-row-drc check-row signoff-row
+    signoff-macro clock-insertion synth-row views handoff check-handoff check-lef row check-row-drc check-row signoff-row
 
 .PHONY: power-sources signoff-macro signoff-row signoff
 

@@ -4,14 +4,20 @@ Integration notes for sts_che
 ``sts_che`` is a hard macro of 1,448.64 by 1,810.62 um in IHP SG13G2. The
 chip places four copies in a row, abutted west to east, and each copy takes
 its samples, clocks, resets and register port from the south edge. This
-note gives what the chip needs to place, feed, clock and time the copies.
-The ports themselves, the register map and the row position are described
-in the interface description, and the port budgets in the specification
+note gives what the chip needs to place, feed, clock, time, bring up and
+test the copies. The ports themselves and the register map are described in
+the interface description, and the port budgets in the specification
 (section Clocks and modes).
 
-Figures below come from the routed layout at the slow corner (1.08 V,
-125 C) with extracted wires and the 5% derates, unless a row says
-otherwise.
+Figures below come from the routed layout in ``build/sts_che`` at the slow
+corner (1.08 V, 125 C) with extracted wires and the 5% derates, unless the
+text says otherwise. Two extractions of that layout are in use. Sign-off
+extracts each corner itself with the flow platform's nominal rules and
+scales the capacitance to 1.12 times at the slow corner (max RC) and 0.88
+times at the fast corner (min RC). Our own clock check, the Liberty views
+and the hand-off SPEF use the same rules unscaled at every corner. A slow
+or fast figure from the unscaled extraction is therefore an estimate, and
+it is marked as one where it is given.
 
 Outline and pins
 ----------------
@@ -83,13 +89,26 @@ lattice of crossings with its own TopMetal1 straps of the same net. The
 macro's IR drop limit of 2.5% (the rest of the 3% per rail belongs to the
 row) holds for this feed only. Sign-off feeds the macro at those crossings
 (456 points on VDD and 437 on VSS) and finds a static drop of 0.84 mV on
-VDD and 0.79 mV on VSS, 0.07% of the 1.2 V supply. A wider chip pitch
-needs a new run of the macro's own IR check first.
+VDD and 0.79 mV on VSS, 0.07% of the 1.2 V supply. These drops are
+estimates, because they rest on the assumed TopMetal2 feed with ideal
+supplies at the crossings. A wider chip pitch needs a new run of the
+macro's own IR check first.
 
-The macro draws 32.3 mW at the typical corner in the sustained workload
-of the testbench, of which 6.8 mW is in the clock network and 2.2 mW in
-the SRAMs. That activity comes from a simulation without cell delays, so
-glitch power is not included.
+We estimate that the macro draws 32.3 mW in the sustained workload of the
+testbench, of which 6.8 mW is in the clock network and 2.2 mW in the SRAMs
+(sign-off run in ``build/signoff/sts_che``). The estimate holds for the
+typical corner only, and its activity comes from a simulation without cell
+delays, so glitch power is not included.
+
+Fill and density
+----------------
+
+The macro carries no metal fill, only filler cells in the standard-cell
+rows. Sign-off did not check metal density at either level, the macro or
+the row, and its DRC notes say so ("density was not checked"). Our own run
+of the kit's DRC deck on strips across the row's seams
+(``make check-row-drc``) leaves the density rules out too. Metal fill and
+the density rules of every layer are therefore the chip's.
 
 Clocks
 ------
@@ -104,6 +123,10 @@ The chip balances the four copies on the mean arrival at the registers,
 because every port budget counts from that mean. Insertion delay below is
 the derated late arrival at the sink's clock pin, and skew is the spread
 of those arrivals over all sinks of the clock, SRAM clock pins included.
+The table comes from our own clock check (``make check-clock``) on the
+final layout with the unscaled extraction, so it is an estimate of the
+slow corner. Section Insertion at each corner gives the same figures with
+sign-off's parasitics.
 
 ============================== =========== =========== ===========
 Figure, slow corner            ``clk``     ``reg_clk`` Limit
@@ -137,6 +160,53 @@ Mean arrival (ns)              slow        typical     fast
 At the slow corner sign-off reports a ``clk`` skew of 0.230 ns. The skew
 of our own check is the spread over every sink, the early SRAM clock pins
 included, and that is the figure held to the 0.6 ns limit.
+
+Insertion at each corner
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+To balance the copies the chip needs the spread of the arrivals as well
+as their mean. ``flow/clock_insertion.tcl`` reads the routed layout
+(``build/sts_che/final.def``, byte for byte the layout that the passing
+sign-off run in ``build/signoff/sts_che`` read), that run's parasitics of
+one corner and the functional constraints. It propagates the clocks and
+takes the earliest and the latest rising arrival at every register clock
+pin and at every SRAM clock pin, the SRAMs' BIST clock pins included.
+Each corner runs in a session of its own, with only that corner's Liberty
+files loaded. The arrivals carry the 5% early and late derates. The mean
+is taken midway between early and late at each sink, as the port budgets
+count it.
+
+======= =========== ========== ===== ======== ====== ====== ====== =======
+Corner  Clock       Sinks      Count Earliest Early  Mean   Late   Latest
+                                     (ns)     mean   (ns)   mean   (ns)
+                                              (ns)          (ns)
+======= =========== ========== ===== ======== ====== ====== ====== =======
+slow    ``clk``     registers  5,697 1.891    1.969  2.073  2.177  2.331
+slow    ``clk``     SRAM pins  16    1.719    1.739  1.830  1.922  1.977
+slow    ``reg_clk`` registers  87    0.418    0.421  0.443  0.466  0.469
+typical ``clk``     registers  5,697 1.206    1.257  1.323  1.390  1.505
+typical ``clk``     SRAM pins  16    1.099    1.113  1.171  1.230  1.245
+typical ``reg_clk`` registers  87    0.263    0.265  0.279  0.293  0.296
+fast    ``clk``     registers  5,697 0.810    0.847  0.891  0.936  1.022
+fast    ``clk``     SRAM pins  16    0.740    0.750  0.789  0.828  0.834
+fast    ``reg_clk`` registers  87    0.175    0.178  0.188  0.197  0.199
+======= =========== ========== ===== ======== ====== ====== ====== =======
+
+Earliest is the smallest early arrival over the sinks and latest the
+largest late arrival. The fast rows read the SRAMs' -55 C views (section
+Liberty views). At every corner the register mean agrees with sign-off's
+mean arrival in the table above to better than 0.001 ps. At the slow
+corner both give 2.0732 ns for ``clk`` and 0.4435 ns for ``reg_clk``.
+
+With sign-off's slow parasitics (max RC) the latest register reads
+2.331 ns, against 2.217 ns from our own check, and the late arrivals of
+all ``clk`` sinks spread over 0.432 ns, against 0.402 ns. Both stay within
+the 2.7 ns and 0.6 ns limits of the specification.
+
+``make clock-insertion`` measures the three corners, one session each,
+after the macro's sign-off run. ``make signoff`` runs it right after that
+run. It writes a summary (``build/clock_insertion/<corner>.tsv``) and the
+two arrivals of every sink (``<corner>_pins.tsv``).
 
 Row timing
 ----------
@@ -174,13 +244,163 @@ File                                 Contents
 ``sts_che_typ_1p20V_25C.lib``        timing view at the typical corner (``sts_che_typical``)
 ``sts_che_fast_1p32V_m40C.lib``      timing view at the fast corner (``sts_che_fast``)
 ``sts_che.v``                        final netlist, without fill cells
-``sts_che_<corner>.spef``            extracted parasitics of the copy, one file per corner
-``sts_che_func.sdc``                 functional constraints of the copy
+``sts_che_<corner>.spef``            parasitics of the copy, one file per corner, all three unscaled
+``sts_che_<mode>_<corner>.sdc``      constraints of the copy, one plain SDC file for each mode and corner
 ==================================== ==========================================================
 
-The functional constraints source the sign-off command's SDC procedures
-(``/opt/signoff/sdc.tcl``) for their port budgets, so they are read where
-that command is installed.
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The constraints come as six files, one for each mode and corner, named
+like the Liberty views (``sts_che_func_slow_1p08V_125C.sdc``,
+``sts_che_shift_fast_1p32V_m40C.sdc``). Each one is plain SDC. A timer
+reads it with the netlist and the SPEF of the same corner, and needs
+neither our scripts nor the sign-off command.
+
+A file holds everything that our constraints of its mode hold, in the
+same order and with the comments of each group: the clocks, the uncertainty, the 5%
+derates, the case analysis on ``test_mode`` and ``scan_en``, the driving
+cell and loads, the capacitance limit on the SRAM outputs, every port
+budget and every exception. The clocks are also set to propagated, because
+the tree is built. Only the port delays are written differently.
+
+Our constraints count each port budget from the mean clock arrival at the
+registers. The sign-off procedures give that arrival as the clock pin of
+one register, the one nearest the mean, and name it as the delay's
+reference pin. The timer then adds the late arrival at that pin to a
+``-max`` delay and the early arrival to a ``-min`` delay, on inputs and
+outputs alike, without reconvergence credit. ``flow/handoff_sdc.tcl``
+reads the routed layout with the SPEF of one corner and our constraints,
+as sign-off reads them, and writes each port delay with that arrival
+already in it. An input delay adds the arrival to its budget and an output
+delay subtracts it. The arrival changes by more than a nanosecond from the
+slow corner to the fast one, so every corner has a file of its own. The
+header of each file names the two reference registers and their arrivals.
+
+For example, at the slow corner the reference register of ``clk`` sees its
+clock 1.8975 ns after the edge at the earliest and 2.0973 ns at the
+latest. The 3.6 ns sample budget is then written as ``-max 5.6973`` and
+``-min 1.8975``, and the 3.2 ns readout budget as ``-max 1.1027`` and
+``-min -1.8975``. Both modes use the same registers:
+
+======= =========== ======================================================== ====== ====== ======
+Corner  Clock       Reference register                                       Early  Late   Mean
+                                                                             (ns)   (ns)   (ns)
+======= =========== ======================================================== ====== ====== ======
+slow    ``clk``     ``u_correlator.g_group[3].g_lane[2].lower_q[9]$_DFF_P_`` 1.8975 2.0973 1.9974
+slow    ``reg_clk`` ``u_registers.cfg_rdata[30]$_DFFE_PP_``                  0.4164 0.4603 0.4383
+typical ``clk``     ``u_correlator.g_group[2].g_lane[1].lower_i[1]$_DFF_P_`` 1.2615 1.3943 1.3279
+typical ``reg_clk`` ``u_registers.held_wdata[4]$_DFFE_PP_``                  0.2672 0.2954 0.2813
+fast    ``clk``     ``u_bist.bist_rdata[48]$_DFFE_PP0P_``                    0.8896 0.9832 0.9364
+fast    ``reg_clk`` ``u_registers.held_addr[3]$_DFFE_PP_``                   0.1830 0.2022 0.1926
+======= =========== ======================================================== ====== ====== ======
+
+Mean is the mean arrival over all registers of the clock. These arrivals
+follow the hand-off SPEF, which holds the same unscaled parasitics at every
+corner (section Liberty views). It is not the max-RC or min-RC extraction
+that sign-off times with, so the slow and fast arrivals above, and the port
+delays written with them, are estimates. They differ from the sign-off
+means in section Clocks by up to 76 ps at the slow corner. The files go
+with the hand-off SPEF, and with other parasitics the budgets would no
+longer count from the mean.
+
+The router's own timer reads a reference pin on an output delay the other
+way round, with the early arrival for setup and the late one for hold, and
+gives reconvergence credit. On this layout it gives the ``east_`` outputs
+0.362 ns of hold at the slow corner, where sign-off's timer and the
+hand-off files give 0.494 ns. The hand-off files follow sign-off's timer.
+
+Hand-off constraints check
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-handoff`` times every mode and corner twice. The hand-off
+run reads only the hand-off netlist, SPEF and SDC with the kit's Liberty,
+in the open timer, and stops at any query in the SDC that matches nothing.
+The layout run reads the routed layout, the same SPEF and our constraints
+with the sign-off procedures, in the timer that sign-off runs. Both report
+the worst setup and hold slack of the paths that each clock captures, of
+the whole design, and of each port group (from its inputs and to its
+outputs). The port groups are sample, readout, cfg, west, east, bist, scan
+and the two resets. The check fails where the two runs differ by more than
+5 ps in any figure, or where a group has paths in one run only.
+
+Both runs read the same cells and nets (the hand-off netlist is written
+from the routed layout), the same parasitics and the same Liberty, so they
+should differ only by the rounding of the written delays to 0.1 ps. On
+this layout they agree within 0.1 ps. The router's timer reads the
+functional file at the slow corner within 0.8 ps of the open timer. The 5 ps limit leaves room for
+another timer, and it is a tenth of the 50 ps that the row check allows at
+a seam. A change of 10 ps to the sample budget in one file fails the
+check.
+
+The figures below come from the routed layout in ``build/sts_che``, timed
+at commit 76ba02d with the hand-off constraint scripts added. Each cell
+gives the hand-off slack, then the layout's, in ns. Both runs read the
+unscaled hand-off SPEF, so the slow and fast slacks are estimates of those
+corners, while the comparison between the runs is like for like. The
+resets have no hold path in either run, because their hold is left untimed.
+Functional mode:
+
+============== =================== =================== =================== =================== =================== ===================
+Group          Slow setup          Slow hold           Typical setup       Typical hold        Fast setup          Fast hold
+============== =================== =================== =================== =================== =================== ===================
+``clk``        0.7921 / 0.7921     0.1998 / 0.1998     2.1301 / 2.1301     0.1231 / 0.1231     2.6701 / 2.6701     0.0783 / 0.0783
+``reg_clk``    6.9993 / 6.9993     0.3885 / 0.3885     7.3796 / 7.3796     0.2191 / 0.2192     7.6063 / 7.6063     0.1324 / 0.1324
+whole design   0.7921 / 0.7921     0.1998 / 0.1998     2.1301 / 2.1301     0.1231 / 0.1231     2.6701 / 2.6701     0.0783 / 0.0783
+sample         1.9922 / 1.9922     0.3885 / 0.3885     2.8315 / 2.8316     0.2179 / 0.2179     3.2899 / 3.2899     0.1201 / 0.1200
+readout        1.1720 / 1.1721     0.5909 / 0.5910     2.4295 / 2.4295     0.3472 / 0.3472     3.1680 / 3.1680     0.2034 / 0.2033
+cfg            13.0732 / 13.0732   0.3885 / 0.3885     13.9347 / 13.9347   0.2191 / 0.2192     14.4267 / 14.4267   0.1324 / 0.1324
+west           1.4388 / 1.4389     0.3712 / 0.3712     2.2861 / 2.2861     0.1938 / 0.1938     2.7675 / 2.7675     0.0880 / 0.0880
+east           2.2298 / 2.2298     0.4938 / 0.4938     2.7950 / 2.7949     0.2855 / 0.2856     3.1248 / 3.1248     0.1734 / 0.1734
+bist           1.1911 / 1.1911     0.3694 / 0.3694     2.1301 / 2.1301     0.1919 / 0.1919     2.6701 / 2.6701     0.0820 / 0.0820
+scan           2.4556 / 2.4557     0.3201 / 0.3201     2.9537 / 2.9537     0.1742 / 0.1742     3.2374 / 3.2373     0.0925 / 0.0925
+reset          5.3802 / 5.3803     no path             6.2898 / 6.2899     no path             6.8126 / 6.8126     no path
+============== =================== =================== =================== =================== =================== ===================
+
+Scan shift mode:
+
+============== =================== =================== =================== =================== =================== ===================
+Group          Slow setup          Slow hold           Typical setup       Typical hold        Fast setup          Fast hold
+============== =================== =================== =================== =================== =================== ===================
+``clk``        8.4496 / 8.4497     0.3201 / 0.3201     8.9477 / 8.9477     0.1742 / 0.1742     9.2314 / 9.2313     0.0820 / 0.0820
+``reg_clk``    8.7148 / 8.7148     0.3885 / 0.3885     9.1085 / 9.1085     0.2191 / 0.2192     9.3343 / 9.3343     0.1324 / 0.1324
+whole design   8.4496 / 8.4497     0.3201 / 0.3201     8.9477 / 8.9477     0.1742 / 0.1742     9.2314 / 9.2313     0.0820 / 0.0820
+sample         13.9802 / 13.9802   0.3885 / 0.3885     14.8195 / 14.8196   0.2179 / 0.2179     15.2779 / 15.2779   0.1201 / 0.1200
+readout        13.1600 / 13.1601   0.5909 / 0.5910     14.4175 / 14.4175   0.3472 / 0.3472     15.1560 / 15.1560   0.2034 / 0.2033
+cfg            9.4486 / 9.4486     0.3885 / 0.3885     10.3101 / 10.3101   0.2191 / 0.2192     10.8021 / 10.8021   0.1324 / 0.1324
+west           13.4268 / 13.4269   0.3712 / 0.3712     14.2741 / 14.2741   0.1938 / 0.1938     14.7555 / 14.7555   0.0880 / 0.0880
+east           14.2177 / 14.2177   0.4939 / 0.4939     14.7829 / 14.7829   0.2855 / 0.2855     15.1128 / 15.1128   0.1733 / 0.1734
+bist           13.1791 / 13.1791   0.3694 / 0.3694     14.1181 / 14.1181   0.1919 / 0.1919     14.6581 / 14.6581   0.0820 / 0.0820
+scan           8.4496 / 8.4497     0.3201 / 0.3201     8.9477 / 8.9477     0.1742 / 0.1742     9.2314 / 9.2313     0.0925 / 0.0925
+reset          12.8446 / 12.8446   no path             15.4081 / 15.4081   no path             16.9273 / 16.9273   no path
+============== =================== =================== =================== =================== =================== ===================
+
+The two runs for the functional mode at the slow corner, as the check
+runs them (``LIBS`` stands for the corner's Liberty files, the standard
+cells' and the two SRAMs', and the kit's LEF files come in ``TECH_LEF``,
+``SC_LEF`` and ``MACRO_LEFS``):
+
+.. code-block:: sh
+
+   CHECK_METHOD=handoff CHECK_TABLE=build/handoff_sdc/handoff_func_slow.tsv \
+       CHECK_LIB_FILES="$LIBS" CHECK_NETLIST=build/handoff/sts_che.v \
+       CHECK_SPEF=build/handoff/sts_che_slow_1p08V_125C.spef \
+       CHECK_SDC=build/handoff/sts_che_func_slow_1p08V_125C.sdc \
+       sta -no_init -no_splash -threads 4 -exit flow/check_handoff_sdc.tcl
+   CHECK_METHOD=layout CHECK_TABLE=build/handoff_sdc/layout_func_slow.tsv \
+       CHECK_LIB_FILES="$LIBS" CHECK_DEF=build/sts_che/final.def \
+       CHECK_SPEF=build/views/sts_che_slow.spef CHECK_SDC=constraints/sts_che_func.sdc \
+       openroad -no_init -no_splash -threads 4 -exit flow/check_handoff_sdc.tcl
+   python3 flow/check_handoff_sdc.py build/handoff_sdc --modes func shift \
+       --corners slow typical fast
+
+with, at the slow corner:
+
+.. code-block:: sh
+
+   LIBS="$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+       $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+       $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
 
 Liberty views
 ~~~~~~~~~~~~~
@@ -204,9 +424,11 @@ The SRAMs inside the fast view are timed with the kit's -55 C views, the
 nearest corner that the kit has to -40 C. The flow platform has one set of
 extraction rules, and every corner is extracted with it, so the three SPEF
 files hold the same parasitics and the spread of RC between corners is not
-in the views. The kit's own min, nom and max rule set gives 2.7 times the
-capacitance of the flow's, with which the layout was built (run record
-Extraction rules for the views).
+in the views. Sign-off extracts with the same rule set but scales it to max
+RC at the slow corner and min RC at the fast one, so the slow and fast
+views are estimates in that respect. The kit's own min, nom and max rule
+set gives 2.7 times the capacitance of the flow's, with which the layout
+was built (run record Extraction rules for the views).
 
 ``make views`` compares the three views. Every ``east_`` and
 ``readout_data`` arc must be slowest at the slow corner and fastest at the
@@ -223,6 +445,8 @@ Arc from ``clk`` (ns) slow     typical   fast
 ``east_packet_sync``  2.805    1.832     1.275
 ``readout_data[0]``   3.101    2.020     1.394
 ===================== ======== ========= ========
+
+The slow and fast arcs rest on the unscaled extraction and are estimates.
 
 LEF abstract
 ~~~~~~~~~~~~
@@ -300,7 +524,10 @@ fast    6.105 / 6.114            0.374 / 0.375            9.1
 The worst hold path at every corner is ``polarity`` into the next copy's
 pass-through register. The largest difference is on ``segment_sync``,
 whose west pin loads the most registers of the four and gets one setup and
-one hold table in its view. The other three pins agree within 2 ps.
+one hold table in its view. The other three pins agree within 2 ps. Both
+runs read the views' unscaled SPEF, so the slow and fast slacks are
+estimates of those corners, while the comparison between the runs is like
+for like.
 
 Resets and test mode
 --------------------
@@ -315,6 +542,268 @@ its outcome is given in the specification (section Resets).
 ``test_mode`` and ``scan_en`` are static in functional use and must be 0.
 Both resets must be asserted across every change of ``test_mode``, because
 the domains otherwise start from whatever state the scan left.
+
+Bring-up
+~~~~~~~~
+
+The chip brings each copy up in this order:
+
+==== ======================================================================
+Step Action
+==== ======================================================================
+1    ``rst_n`` and ``reg_rst_n`` are low, and ``test_mode`` and ``scan_en``
+     are 0. The readout receiver is held in reset with ``rst_n`` and the
+     register port host with ``reg_rst_n``.
+2    Both resets are released, in either order.
+3    The host may raise ``cfg_req`` from the first ``reg_clk`` cycle after
+     ``reg_rst_n`` is released, and holds it until ``cfg_ack`` rises.
+4    Software writes ``CONTROL`` with the row position and enable at 0,
+     then the other configuration registers, then ``CONTROL`` again with
+     the same position and enable at 1 (section Row position).
+5    The copy accepts packet syncs from then on.
+==== ======================================================================
+
+Both clocks must run when the resets are released, because each release
+and the handshake below pass through synchronizers.
+
+The first access waits for the compute side, however early it is raised.
+After every compute reset the compute side keeps a reset flag and serves
+no request while the flag is set. The flag crosses to ``reg_clk`` as
+``reset_done``, and the ``reg_clk`` side answers it, with its own request
+low, through an echo that toggles on every ``reg_clk`` edge that sees the
+flag. The flag clears on the fourth change of the echo. After a register
+port reset the ``reg_clk`` side also waits for its synchronizers to refill
+(two ``reg_clk`` edges) and for the compute side's acknowledge to be low
+before it takes a request. The chip sees none of this except as a later
+``cfg_ack``. The interface description gives up to about 340 ns from the
+end of a compute reset to ``cfg_ack`` for an access that the reset
+interrupted. The specification gives no figure for the first access after
+both resets, which passes the same handshake.
+
+Scan test
+~~~~~~~~~
+
+A copy enters and leaves scan test in this order:
+
+==== ======================================================================
+Step Action
+==== ======================================================================
+1    ``rst_n`` and ``reg_rst_n`` are asserted.
+2    ``test_mode`` rises. From now on the reset synchronizers are
+     bypassed, the clock gates follow ``scan_en`` and every SRAM enable is
+     held low.
+3    Both resets are released and stay high while the chains shift.
+4    ``scan_en`` rises, and the chains shift with both clocks at 20 ns
+     (section Scan).
+5    To leave, both resets are asserted, ``test_mode`` and ``scan_en``
+     return to 0, and the copy is brought up as above.
+==== ======================================================================
+
+The specification does not state the level of the resets during shift.
+They must be high, because with the synchronizers bypassed a low reset pin
+clears every flop of its domain at once. Capture (``test_mode`` at 1 and
+``scan_en`` at 0) has no constraints of its own, because the specification
+defines only the func and shift modes.
+
+Row position
+------------
+
+The copies are identical, and each learns its place in the row from
+software, through two fields of ``CONTROL`` (index 0x01):
+
+====== ============ ===== =================================================
+Bits   Field        Reset Use
+====== ============ ===== =================================================
+[0]    enable       0     packet syncs are accepted while it is 1
+[5:4]  row position 0     c for copy c, counted from 0 at the west end
+====== ============ ===== =================================================
+
+Each copy registers the syncs once on their way east, so copy c sees them
+c cycles after copy 0. The copy delays its samples by its row position P,
+with P more registers behind the sample register, so the syncs at
+``west_`` in cycle t + P belong to the samples at ``sample_`` in cycle t.
+With P = c in every copy, the front end drives the samples of one chip
+time into all four copies in the same cycle, the cycle in which it drives
+the syncs into copy 0.
+
+The position acts at once and must only be written while enable is 0 and
+no packet is in progress. We write it with enable at 0 first and set
+enable in a second write, because the interface description does not say
+whether a single write may do both. Until software has set it, the field
+is 0 and enable is 0 too, so the copy ignores packet syncs and sends no
+frame. A copy c that is enabled with position 0 takes its samples c cycles
+(4c chips) away from their syncs and gives wrong results, and the
+specification gives the copy no means to notice.
+
+A compute reset alone returns ``CONTROL`` to its reset value with the rest
+of the configuration, so software writes the position and enable again
+after it. A register port reset alone leaves them as they are. The
+pass-through registers are not reset, so a copy held in reset still passes
+the syncs to the copies east of it.
+
+SRAM BIST
+---------
+
+The chip can test the six SRAMs of each copy through the ``bist_`` port at
+the west end of the south edge. The port runs on ``clk`` in functional
+mode. ``test_mode`` must be 0, because test mode holds every SRAM enable
+low, and ``rst_n`` must be released, because the port's registers are
+compute flops. The pins stand on a pitch of 1.92 um:
+
+================ ===== ===== ==================
+Pins             Dir   Width x (um)
+================ ===== ===== ==================
+``bist_rdata``   out   64    142.56 to 263.52
+``bist_mask``    in    64    265.44 to 386.40
+``bist_wdata``   in    64    388.32 to 509.28
+``bist_addr``    in    9     511.20 to 526.56
+``bist_select``  in    3     528.48 to 532.32
+``bist_men``     in    1     534.24
+``bist_wen``     in    1     536.16
+``bist_ren``     in    1     538.08
+``bist_en``      in    1     540.00
+================ ===== ===== ==================
+
+Selecting an SRAM
+~~~~~~~~~~~~~~~~~
+
+``bist_select`` picks one SRAM port for the access:
+
+=============== ============================================ ====== ========
+``bist_select`` SRAM                                         Port   Words x
+                                                                    bits
+=============== ============================================ ====== ========
+0 to 3          ``u_segment_mem[0]`` to ``u_segment_mem[3]`` single 512 x 64
+4, 5            ``u_combined_mem[0]``, ``u_combined_mem[1]`` A      256 x 32
+6, 7            ``u_combined_mem[0]``, ``u_combined_mem[1]`` B      256 x 32
+=============== ============================================ ====== ========
+
+The segment SRAMs are RM_IHPSG13_1P_512x64_c2_bm_bist and the combined
+SRAMs RM_IHPSG13_2P_256x32_c2_bm_bist. For a combined SRAM bit 8 of
+``bist_addr`` is unused, bits 31 to 0 of ``bist_wdata`` are written, and
+bits 63 to 32 of ``bist_rdata`` read as 0. The SRAMs that are not selected
+get their BIST memory enable at 0, so the two ports of a combined SRAM
+cannot be exercised in the same cycle.
+
+Accesses and read latency
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request is a cycle with ``bist_men`` at 1, and ``bist_wen`` for a write
+or ``bist_ren`` for a read. ``bist_mask`` selects the bits that a write
+changes (1 writes the bit). A read requested in cycle t passes these
+stages:
+
+====== =============================================================
+Cycle  Stage
+====== =============================================================
+t      request at the pins, registered there
+t + 1  at the selected SRAM's BIST inputs
+t + 2  data on the SRAM's output
+t + 3  in the wrapper's read register, then selected and registered
+       at the port
+t + 4  on ``bist_rdata``
+====== =============================================================
+
+``bist_rdata`` holds its value in cycles with no read. The specification
+sets no minimum spacing between requests.
+
+Handing the SRAMs over
+~~~~~~~~~~~~~~~~~~~~~~
+
+``bist_en`` may change at any time. Counting from the cycle t in which it
+changes at the pin, the macro holds every SRAM enable at 0 in cycles
+t + 1 to t + 3, and the SRAMs' own BIST enable changes at the edge at the
+end of cycle t + 2. The enables are then low from one cycle before that
+change to one cycle after it, as the SRAM datasheet requires, and a pulse
+of ``bist_en`` shorter than three cycles is covered too. The controller
+needs no quiet cycles of its own, but the requests that fall into that
+window are dropped:
+
+================= =========================== ===========================
+Request in cycle  ``bist_en`` rose in cycle t ``bist_en`` fell in cycle t
+================= =========================== ===========================
+t - 1                                         the last one performed
+t, t + 1, t + 2   not performed               ignored
+t + 3 and later   performed                   ignored
+================= =========================== ===========================
+
+While BIST holds the SRAMs the functional side makes no SRAM access. When
+``bist_en`` rises at the pin in cycle t, functional accesses end with that
+cycle, because every SRAM enable is held at 0 from cycle t + 1
+(specification, section BIST). As soon as the registered ``bist_en`` is 1,
+packet control moves to its bist state from any state, and no packet sync
+is accepted, that of the same cycle included. Tracking, the integrity pass
+and the readout stop, and both result slots are discarded. A packet in flight therefore ends without
+a frame, whether it is collecting segments or in its integrity pass. The
+readout receiver sees this:
+
+================================ ==============================================
+Readout when BIST starts         What the receiver sees
+================================ ==============================================
+idle                             nothing
+streaming a frame                the offered word stays until it is taken,
+                                 then the aborted frame word follows with
+                                 ``readout_last``, then ``readout_valid`` falls
+a frame ready but not started    nothing, the frame is discarded unseen
+================================ ==============================================
+
+The aborted frame word carries the packet number of the frame that it ends
+in bits 31 to 24 and has bit 5 set. Every other bit is 0. ``STATUS`` bit 2
+shows that BIST owns the SRAMs. The pass-through is not among the units
+that BIST stops, so the copies east of one under BIST keep receiving their
+syncs.
+
+When ``bist_en`` falls, packet control returns to idle once the last of
+the four BIST enable registers (q4) is 0, three cycles after the first
+(q1). A packet sync is accepted again from then on if ``CONTROL.enable``
+is 1, with no register write. The next packet does not depend on what BIST
+left in the SRAMs, because every packet starts from an empty combined CIR
+(specification, section Tracking) and both result slots were discarded.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The BIST budget is 4.0 ns in and out, half the ``clk`` period, because a
+tester drives the port at the chip's edge (specification, section Clocks
+and modes). Like every port budget it counts from the mean ``clk`` arrival
+at the registers (section Clocks):
+
+===================== ===== ======== ======== ================
+Ports                 Dir   Max (ns) Min (ns) Drive or load
+===================== ===== ======== ======== ================
+every ``bist_`` input in    4.0      0.0      ``sg13g2_buf_2``
+``bist_rdata``        out   4.0      0.0      0.020 pF
+===================== ===== ======== ======== ================
+
+Our constraints give these figures in func and in shift. Sign-off holds
+the port to the same figures in func, with the same driver and a 20 fF
+load. In shift its configuration has no BIST entry and holds the port,
+with every other port that has no entry of its own, to 3.2 ns, and our
+4.0 ns is the tighter of the two.
+
+``bist_rdata`` leaves from a register at the port, so the SRAMs' read
+registers, up to 1.3 mm from the pins, stay off the output budget. At the
+slow corner sign-off's worst output of the whole macro is
+``bist_rdata[51]``, with 1.372 ns of setup slack. The hand-off check gives
+the bist group 1.191 ns of setup and 0.369 ns of hold at the slow corner
+(an estimate, from the unscaled SPEF).
+
+What the specification leaves open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification and the interface description do not say:
+
+- whether the packet that BIST aborts, or the frames that it discards,
+  show in ``COUNTS`` or in the overrun bit of the next frame header,
+- in which cycle, counted at the pins, the first packet sync after
+  ``bist_en`` falls is accepted,
+- what ``bist_rdata`` shows after a read that falls into the quiet window,
+  and what it holds after reset,
+- what the SRAM enables do when ``rst_n`` is asserted during BIST, since
+  the quiet window rests on registers that the compute reset returns to
+  their reset values,
+- which port of a combined SRAM accepts a BIST write, and which bits of
+  ``bist_mask`` count for a combined SRAM.
 
 Scan
 ----
