@@ -50,6 +50,7 @@
   "bench": {
     "top": "sts_che_tb",
     "files": [
+      "tb/sram_rules.sv",
       "tb/sts_che_tb.sv"
     ],
     "inc": [],

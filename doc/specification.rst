@@ -425,6 +425,70 @@ the slow corner. A read presented in cycle t is in the read register in
 cycle t + 2. Every memory enable (functional and BIST) is forced to 0 while
 ``test_mode`` is 1 and in the quiet window around a BIST enable change.
 
+Accesses
+~~~~~~~~
+
+An access is a cycle in which a port has MEN (functional) or BIST_MEN (BIST)
+at 1 on its SRAM pins. Every port keeps these rules:
+
+- A functional access is a read or a write, never a write-through, and REN
+  and WEN stay 0 in cycles without MEN. Port A of a combined SRAM never
+  writes. Functional writes have every mask bit at 1.
+- Functional accesses happen only while the SRAM's BIST_EN is 0 and BIST
+  accesses only while it is 1, so the two never share a cycle.
+- No access is made in the last cycle before BIST_EN changes at the SRAM, in
+  the first cycle with the new value, or in the cycle after that. The
+  datasheet asks for the first two.
+- A BIST access is the request that the BIST pins carried one cycle earlier,
+  with its address, data and mask unchanged. A request is performed when
+  ``bist_en`` was 1 in its own cycle and in the three before it.
+- Port A reads only copies A and B and the result slots' CIR words (0 to 95
+  and 128 to 159). Port B reads only the result slots (64 to 191) and writes
+  only below 192.
+- An accepted packet sync that is on the ``west_`` pins in cycle t stops
+  tracking and integrity in cycle t + 1, the last cycle in which either
+  presents an access. From t + 2 to t + 128 only the readout's reads follow.
+  A rise of ``bist_en`` in cycle t ends them from cycle t + 1.
+
+Each step below reads or writes one word a cycle, from word 0 of its region
+upwards with no gap, so every pass is a run of exactly LAGS/2 accesses on
+each port that it uses. Only a stopping packet sync, a rise of ``bist_en`` or
+a compute reset cuts a run short.
+
+=================== ==================== ==================== =====================
+Step                Segment SRAM of s    Each combined SRAM,  Each combined SRAM,
+                                         port A               port B
+=================== ==================== ==================== =====================
+update of segment   LAGS/2 writes to its none                 LAGS/2 writes to copy
+s = 0               place                                     A, or to the result
+                                                              slot's CIR if s is
+                                                              the last segment
+update of segment   LAGS/2 writes to its LAGS/2 reads of the  LAGS/2 writes to its
+s > 0               place                other copy in pass   own copy, or to the
+                                         1 and LAGS/2 more in result slot's CIR if
+                                         pass 2               s is the last segment
+integrity pass,     LAGS/2 reads of its  LAGS/2 reads of the  one write of its
+segment s           place                slot's CIR           result word, on
+                                                              combined SRAM s mod
+                                                              2 only
+readout of a frame  none                 none                 one read of each of
+with N results                                                the slot's LAGS/2 CIR
+                                                              words, and of the
+                                                              result words (N/2
+                                                              rounded up on
+                                                              ``[0]``, down on
+                                                              ``[1]``)
+=================== ==================== ==================== =====================
+
+Segment 0 reads no combined SRAM at all, since its ``C`` is 0. A pass that a
+packet sync stops after N results has read segments 0 to N - 1 once each,
+and segment N at most in part, from its word 0.
+
+As an example, a whole packet of S = 32 at LAGS = 64 gives each combined SRAM
+31 x 64 = 1,984 tracking reads and 32 x 32 = 1,024 integrity reads on port A,
+and 32 x 32 = 1,024 tracking writes and 16 result writes on port B. Its frame
+then costs 32 + 16 reads on port B of each.
+
 BIST
 ----
 

@@ -2,9 +2,10 @@ Verification
 ============
 
 The top-level testbench (``tb/sts_che_tb.sv``) places one ``sts_che`` as
-``dut`` and checks it only at its ports and through its registers. It was
-written from the Seneca-CHE specification and the Interface description,
-without the RTL, so that it stands as an independent reading of both. The
+``dut`` and checks it at its ports, through its registers and at the pins of
+its six SRAMs. It was written from the Seneca-CHE specification and the
+Interface description, without the RTL, so that it stands as an independent
+reading of both. The
 expected results come from the reference model, which writes every case into
 ``tests/cases/``. The bench compares every readout word of a case with the
 model's, and it checks by itself the rules that the model does not see:
@@ -74,6 +75,90 @@ Frames end                     No frame is left without ``readout_last`` at the
 A watchdog ends a run with BENCH FAIL after 6 ms of simulated time. A run
 passes when its last line is BENCH PASS.
 
+SRAM pins
+~~~~~~~~~
+
+Some faults change only what the SRAMs see, such as a read enable stuck at
+1 or a pass that reads on after an abort, so we also watch the SRAM pins. The
+simulation models of both SRAM macros (``tb/sram_models.sv``) are the kit's
+own functional cores with a monitor on every port. The sign-off
+configuration names that file as the model of both macros, so the monitors
+sit in the RTL runs, in every mutant and on both gate netlists, where the
+RTL hierarchy is gone but the SRAM instances keep their names. The sign-off
+refuses a bench that binds into the design, which is why the monitors come
+with the models and not with the bench. ``make bench`` builds the same way.
+
+A monitor finds its port from its instance path (``u_segment_mem[1]``,
+``u_combined_mem[0]`` port B and so on) and reports to the package
+``sram_rules`` (``tb/sram_rules.sv``), which the bench shares. A run fails at
+once when any of the eight ports has no monitor or two, so a configuration
+that leaves out the models cannot pass. Each monitor samples its port at the
+falling clock edge, where the pins hold what the SRAM takes at the next
+rising edge. That keeps it clear of races between the clock tree and the
+flops at the pins in a zero-delay netlist. The bench hands the package the
+BIST pins of every cycle and each packet sync that it knows will be accepted.
+That is the case when the last write of ``CONTROL`` set enable, no such write
+is in flight or was met by a compute reset since, and ``bist_en`` was 0 in the
+last four cycles.
+
+The monitors hold every port to the rules of the specification (Memories,
+Accesses) in every run:
+
+============================== ================================================
+Rule                           Check
+============================== ================================================
+BIST enable change             No access in the cycle before BIST_EN changes,
+                               in the first cycle with the new value or in the
+                               cycle after.
+Functional or BIST             MEN only while BIST_EN is 0, BIST_MEN only while
+                               it is 1, and never both in one cycle.
+Operation                      REN and WEN only with MEN, one of them with it
+                               (no write-through), no write on port A, and
+                               every functional write with its full mask.
+Addresses                      Port A reads only the copies and the slots' CIR
+                               words, port B reads only the slots and writes
+                               only below word 192, and segment words stay
+                               below LAGS/2.
+BIST request                   A BIST access is the request of the cycle
+                               before, with its address, enables, data and
+                               mask. Every request that is performed by the
+                               rule of the Interface (SRAM BIST) shows up, and
+                               no other.
+Stop                           No tracking or integrity access from t + 2 to
+                               t + 128 after an accepted packet sync that was
+                               on the ``west_`` pins in cycle t.
+Runs of accesses               Every run on a port starts at word 0 of its
+                               region and is LAGS/2 long, unless a packet sync,
+                               a rise of ``bist_en`` or a compute reset ends
+                               it. Result writes and the readout's reads are
+                               single.
+============================== ================================================
+
+The bench also holds the counts that the monitors keep, by port and word:
+
+============================== ================================================
+Count                          Check
+============================== ================================================
+Frame                          For every frame taken except an aborted one,
+                               port B read each of the slot's CIR words and
+                               each of its N result words exactly once.
+Integrity pass                 At each frame taken while ``readout_ready`` is
+                               high and nothing is lost, each checked segment's
+                               words were read once, the next segment's at
+                               most as a run from word 0 if a packet sync
+                               stopped the pass, the slot's CIR as often on
+                               both ports A, and each result word written once.
+Segment update                 In ``workload`` and ``drift``, each segment
+                               sync at cycle y opens the window y + 120 to
+                               y + 247, which holds cycles 1 to 109 of the
+                               update's schedule and nothing of its neighbours.
+                               The accesses in it must be exactly those of the
+                               specification's table for that segment.
+============================== ================================================
+
+The log of every run ends with each port's reads, writes and BIST accesses
+and the number of updates, passes and frames whose counts were held.
+
 Runs
 ----
 
@@ -95,7 +180,7 @@ Each run is selected by ``+test=NAME``.
        segment was dropped at full throughput. ``COUNTS`` equals the model's
        and has no ignored segment syncs or dropped packets. Prints
        ``FIGURE segment_update_cycles N`` with N from ``LATENCY`` bits 7 to 0
-       read at the end.
+       read at the end. Each of the 192 segment updates at the SRAM pins.
      - Specification: Correlator, Tracking, Integrity pass, Schedule.
        Review O1.
    * - ``drift``
@@ -103,16 +188,18 @@ Each run is selected by ``+test=NAME``.
        with no pulses).
      - Every frame word, header S = 32, ``COUNTS``. ``STATUS`` shows a packet
        in progress during collection and the integrity pass running after
-       the last segment.
+       the last segment. Each of the 32 segment updates at the SRAM pins.
      - Specification: Loop, Packet control. Review E6, R6.
    * - ``edges``
      - The edges case: a saturating segment, an early and an odd segment
        sync, segment syncs after S, a dropped packet, a packet sync during
        the integrity pass, both syncs in one cycle, a segment sync before any
        packet.
-       Then the drift case, with the next packet sync 600 cycles after the
-       last segment ends, so the stopped pass would still run for about
-       1,300 cycles, and the drift case again from that sync.
+       Then the drift case, with the next packet sync about 600 cycles after
+       the last segment ends, so the stopped pass would still run for about
+       1,300 cycles, and the drift case again from that sync. The sync is
+       placed five cycles after a segment's first integrity read, as seen at
+       the SRAM pins, so the stop falls inside a run of reads.
      - Every frame word with the cut-frame rule, ``COUNTS``, and the packet
        number in ``STATUS``. The stopped drift packet gives a cut frame, and
        the packet after it matches the model exactly.
@@ -164,7 +251,10 @@ Each run is selected by ``+test=NAME``.
        offer, the second finishes and waits, and ``bist_en`` rises during
        the third. Then every SRAM and port (``bist_select`` 0 to 7) with full
        and masked writes, reads of every word and idle cycles, then writes
-       around a fall and a rise of ``bist_en``. Then a fourth packet.
+       around a fall and a rise of ``bist_en``. Then a fourth packet. Then a
+       fifth, with ``bist_en`` rising five reads into the integrity pass of
+       its fourth segment, as seen at the SRAM pins. BIST writes 24 words of
+       that segment's place in the next cycles and reads them back.
      - The offered word stays until taken, then the aborted frame word
        follows with ``readout_last`` and no other word appears during BIST.
        ``STATUS`` shows BIST and empty slots. Read data four cycles after
@@ -174,7 +264,10 @@ Each run is selected by ``+test=NAME``.
        ``bist_men``. On each of the six SRAMs, an access in the cycle of the
        rise or the two after it is not performed, and the one in the cycle
        before the fall is, also when ``bist_en`` is low for a single cycle.
-       The fourth packet matches the model with packet number 3.
+       The fourth packet matches the model with packet number 3. The fifth
+       sends no frame, ``STATUS`` shows BIST with next packet number 5 and
+       then no slot in use, and the pass ends at the SRAM pins in the cycle
+       of the rise.
      - Specification: BIST, Memories. Interface: SRAM BIST. Review E1, R4.
    * - ``backpressure``
      - The workload case with ``readout_ready`` at 0 until all three packets
@@ -193,25 +286,42 @@ Each run is selected by ``+test=NAME``.
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-The macro's sign-off run catches 27 of 30 mutants over all modules and 19
-of 20 in control logic. We read each survivor against the RTL and found no
-port at which it can show:
+The macro's sign-off run (mutants group, with the SRAM models of
+``tb/sram_models.sv``) catches 29 of 30 mutants over all modules and 19 of
+20 in control logic. The SRAM monitors catch two that used to survive. With
+``u_segment_mem[1].read_enable`` stuck at 1, ``drift`` fails on REN without
+MEN from the first armed cycle and on write-throughs once segment 16 is
+stored. With ``u_integrity.abort`` stuck at 0 in the read issue, ``edges``
+fails on reads after the packet sync that stops its pass, and ``bist`` on
+reads while BIST_EN is 1, some in the same cycles as BIST writes. Two
+mutants survive, and we read each against the RTL and the monitors:
 
 ==================================== ==========================================
 Mutant                               Reason
 ==================================== ==========================================
-``u_segment_mem[1].read_enable``     With the enable low the SRAM ignores it,
-stuck at 1                           and during a write it only puts the word
-                                     being written on DOUT, which no reader
-                                     takes in the cycle after a write.
 ``u_tracking.segment_index`` never   It is loaded at every segment start and
-reset                                read only after one.
-``u_integrity.abort`` stuck at 0 in  The pass issues one more read after an
-the read issue                       abort. Reads change nothing, and the idle
-                                     pass drops the data.
-``tracking_busy`` reset to 1         The busy flag feeds only the dump bank's
-                                     assertion, which mutants leave out.
+reset                                read only after one, so the copy and
+                                     place that it gives the SRAM addresses are
+                                     the same and the monitors see the same
+                                     accesses.
+``tracking_busy`` never cleared      The flag only lets the latency counter run
+(the 0 of its clear inverted)        on after an update, and ``LATENCY`` takes
+                                     the counter at the update's last write,
+                                     before the two differ. Its other load is
+                                     the dump bank's assertion, which mutants
+                                     leave out. No SRAM access depends on it.
 ==================================== ==========================================
+
+Each SRAM rule and count was seen to fail once on a copy of the RTL with one
+fault put in by hand: the quiet window one cycle shorter or longer, the abort
+lost in the read issue, the BIST enable tied low, a read enable stuck at 1,
+port A with its read or write enable miswired, the integrity reads, the
+result writes and the readout reads moved to the wrong region, a functional
+or BIST write mask with one bit cleared, passes one word short, segment 0
+reading the combined SRAMs, the integrity pass reading all four segment
+SRAMs, and the readout reading both combined SRAMs for every word. A models
+file without the port B monitors fails every run at once. The rule on
+segment words beyond LAGS/2 cannot fail at LAGS = 64 and was not seen to.
 
 Row testbench
 -------------
@@ -500,7 +610,8 @@ Running
 ``build/bench/``. The simulator build reads the RTL list of the design
 description, the PDK's own SRAM models in place with ``FUNCTIONAL``
 defined, and a behavioural model of the clock-gate cell
-(``tb/cells/sg13g2_slgcp_1.v``). That model serves our own runs only,
+(``tb/cells/sg13g2_slgcp_1.v``). For the top-level bench the SRAM macro
+files give way to ``tb/sram_models.sv`` around the PDK's functional cores. That model serves our own runs only,
 because the sign-off brings its own cell models. A run that fails on the
 current RTL is listed in ``signoff/pending``, the project's one list of
 open items.
@@ -514,7 +625,13 @@ Not covered
 -----------
 
 The bench never drives ``test_mode`` or ``scan_en``, so scan is left to the
-scan shift simulation. The bench runs no netlist, and coverage and mutants
+scan shift simulation. The SRAM monitors judge function mode alone, and the
+row bench does not arm them. The segment update counts are held in
+``workload`` and ``drift`` only, and the integrity pass counts only where
+``readout_ready`` stays high and no frame is lost, because elsewhere the
+bench cannot tell which pass an access belongs to. The stop rule covers only
+the packet syncs that the bench knows to be accepted. At LAGS = 64 every
+segment word is below LAGS/2, so that address rule cannot fail. The bench runs no netlist, and coverage and mutants
 are judged by the sign-off. The ``COUNTS`` rule that an increment in the
 cycle of a clearing write is lost is not checked, because the register port
 cannot place a write in a chosen ``clk`` cycle.

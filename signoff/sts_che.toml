@@ -7,12 +7,15 @@ synth = "build/sts_che/synth.v"
 def = "build/sts_che/final.def"
 gds = "build/sts_che/final.gds"
 
-# kit SRAMs
+# Kit SRAMs. They simulate as the kit's behavioural cores inside our own
+# models, which carry the testbench's monitors on every port.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 # modes
 [[mode]]

@@ -6,12 +6,17 @@ BENCH_TESTS := workload drift edges reset_compute reset_register registers bist 
 BENCH_ROW_TESTS := row ports
 
 BENCH_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_SRAM_CORES := \
+  $(BENCH_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(BENCH_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 BENCH_MODELS := \
   tb/cells/sg13g2_slgcp_1.v \
-  $(BENCH_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(BENCH_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(BENCH_SRAM_CORES) \
   $(BENCH_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $(BENCH_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+
+# The top-level bench takes the SRAM models with pin monitors in place of the kit's macro files.
+BENCH_TOP_MODELS := tb/cells/sg13g2_slgcp_1.v $(BENCH_SRAM_CORES) tb/sram_models.sv
 
 # RTL file lists come from the design descriptions
 bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -22,7 +27,7 @@ BENCH_ROW_RTL := $(call bench_files,designs/sts_che_row.json)
 BENCH_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps -DFUNCTIONAL --build-jobs 2
 
-$(BENCH_OUT)/top/sts_che_tb: tb/sts_che_tb.sv $(BENCH_RTL) $(BENCH_MODELS)
+$(BENCH_OUT)/top/sts_che_tb: tb/sram_rules.sv tb/sts_che_tb.sv $(BENCH_RTL) $(BENCH_TOP_MODELS)
 	@mkdir -p $(@D)
 	$(BENCH_VERILATOR) --top-module sts_che_tb -Mdir $(@D) -o $(@F) $^ > $(@D)/build.log 2>&1 || \
 	  { tail -n 30 $(@D)/build.log; exit 1; }

@@ -275,6 +275,8 @@ module sts_che_tb;
   // stimulus driver
   int stim_line = -1;
   bit stim_busy = 1'b0;
+  int stim_plays = 0;
+  int stim_start_cycle = 0;
 
   task automatic drive_quiet();
     {west_packet_sync, west_segment_sync, west_pulse, west_polarity} = 4'b0000;
@@ -294,6 +296,10 @@ module sts_che_tb;
       sample_q = stim[t][47:24];
       sample_i = stim[t][23:0];
       stim_line = t;
+      if (t == 0) begin
+        stim_start_cycle = sram_rules::cycle;
+        stim_plays++;
+      end
     end
     @(negedge clk);
     drive_quiet();
@@ -487,6 +493,7 @@ module sts_che_tb;
              packet, rx_frame.size(), rx_frame[0], skipped);
     check_frame(entry, skipped != 0);
     frames_checked++;
+    check_frame_accesses(entry.kind == ExpectAbort, rx_frame[0]);
   endfunction
 
   // readout receiver
@@ -585,6 +592,236 @@ module sts_che_tb;
       fail($sformatf("east_ pins %b, expected west_ of the cycle before, %b",
                      {east_packet_sync, east_segment_sync, east_pulse, east_polarity}, west_sampled));
 
+  // SRAM accesses
+  // The monitors in the SRAM models (sram_models.sv) judge every SRAM port cycle by cycle. The bench
+  // hands them the BIST requests and the packet syncs that it knows will be accepted, and holds
+  // their counts to each segment update, integrity pass and frame.
+  bit control_enable = 1'b0;
+  bit control_unsure = 1'b0;
+  bit control_reset_seen = 1'b0;
+  bit bist_en_before = 1'b0;
+  int updates_counted = 0;
+  int passes_counted = 0;
+  int frames_counted = 0;
+
+  always @(posedge clk) begin
+    sram_rules::sample(sram_rules::pins_t'({bist_en, bist_select, bist_addr, bist_men, bist_wen, bist_ren, bist_wdata,
+                                             bist_mask, west_packet_sync, !rst_n}),
+                       control_enable && !control_unsure);
+    if (bist_en && !bist_en_before)
+      sram_rules::mark(sram_rules::PassMark);
+    bist_en_before = bist_en;
+  end
+
+  always @(negedge rst_n) begin
+    sram_rules::resets++;
+    control_enable = 1'b0;
+    control_reset_seen = 1'b1;
+    sram_rules::mark(sram_rules::FrameMark);
+    sram_rules::mark(sram_rules::PassMark);
+  end
+
+  function automatic int place_address(input int place, input int word);
+    return 32 * (place % 16) + word;
+  endfunction
+
+  // The checks below walk each table in one flat loop of more than 64 steps, which Verilator keeps
+  // as a loop. It unrolls nested short loops into megabytes of C++ that take minutes to compile.
+
+  // The readout reads every word of a frame once through port B: the slot's LAGS/2 CIR words on each
+  // combined SRAM and the result words, segment 2j on u_combined_mem[0] and 2j+1 on [1].
+  function automatic void check_readout_reads(input logic [31:0] header);
+    int port;
+    int address;
+    int checked;
+    int slot;
+    int got;
+    int want;
+    int region;
+    int word;
+
+    frames_counted++;
+    checked = int'(header[14:8]);
+    slot = 0;
+    for (int index = 0; index < 128; index++)
+      if (sram_rules::reads_since(sram_rules::FrameMark, 6 + index / 64, 128 + index % 64) != 0)
+        slot = 1;
+    for (int index = 0; index < 512; index++) begin
+      port = 6 + index / 256;
+      address = index % 256;
+      got = sram_rules::reads_since(sram_rules::FrameMark, port, address);
+      region = address / 32;
+      word = address % 32;
+      if (region == 2 + 2 * slot)
+        want = (word < sram_rules::Pairs) ? 1 : 0;
+      else if (region == 3 + 2 * slot)
+        want = (word < ((port == 6) ? (checked + 1) / 2 : checked / 2)) ? 1 : 0;
+      else
+        want = 0;
+      if (got != want) begin
+        fail($sformatf("frame of packet %0d: the readout read word %0d of u_combined_mem[%0d] %0d times, expected %0d",
+                       header[31:24], address, port - 6, got, want));
+        return;
+      end
+    end
+  endfunction
+
+  // The integrity pass reads each checked segment's words once, with the slot's CIR words beside
+  // them, and writes one result word for each. A pass stopped by a packet sync may have read the
+  // first words of the next segment.
+  function automatic void check_pass_accesses(input logic [31:0] header);
+    int port;
+    int address;
+    int place;
+    int segments;
+    int checked;
+    int partial;
+    int slot;
+    int got;
+    int want;
+    int region;
+    int word;
+
+    passes_counted++;
+    segments = int'(header[22:16]);
+    checked = int'(header[14:8]);
+    partial = 0;
+    if (checked < segments)
+      while (partial < sram_rules::Pairs &&
+             sram_rules::reads_since(sram_rules::PassMark, checked / 16, place_address(checked, partial)) == 1)
+        partial++;
+    slot = 0;
+    for (int index = 0; index < 128; index++)
+      if (sram_rules::reads_since(sram_rules::PassMark, 4 + index / 64, 128 + index % 64) != 0 ||
+          sram_rules::writes_since(sram_rules::PassMark, 6 + index / 64, 128 + index % 64) != 0)
+        slot = 1;
+
+    for (int index = 0; index < 64 * 32; index++) begin
+      place = index / 32;
+      word = index % 32;
+      got = sram_rules::reads_since(sram_rules::PassMark, place / 16, place_address(place, word));
+      want = (place < checked || (place == checked && word < partial)) ? 1 : 0;
+      if (got != want) begin
+        fail($sformatf("integrity pass of packet %0d (%0d of %0d checked): word %0d of segment %0d read %0d times, expected %0d",
+                       header[31:24], checked, segments, word, place, got, want));
+        return;
+      end
+    end
+
+    for (int index = 0; index < 4 * 128; index++) begin
+      port = 4 + index / 128;
+      address = 64 + index % 128;
+      region = address / 32;
+      word = address % 32;
+      if (port < 6) begin
+        got = sram_rules::reads_since(sram_rules::PassMark, port, address);
+        want = (region == 2 + 2 * slot) ? checked + ((word < partial) ? 1 : 0) : 0;
+      end else if (region == 3 || region == 5) begin
+        got = sram_rules::writes_since(sram_rules::PassMark, port, address);
+        want = (region == 3 + 2 * slot && word < ((port == 6) ? (checked + 1) / 2 : checked / 2)) ? 1 : 0;
+      end else
+        continue;
+      if (got != want) begin
+        fail($sformatf("integrity pass of packet %0d (%0d of %0d checked): %s of word %0d on port %s of u_combined_mem[%0d]: %0d, expected %0d",
+                       header[31:24], checked, segments, sram_rules::pick(port < 6, "reads", "writes"), address,
+                       (port < 6) ? "A" : "B", port % 2, got, want));
+        return;
+      end
+    end
+  endfunction
+
+  // Frames cut short by BIST are not judged, and every frame starts the next count.
+  function automatic void check_frame_accesses(input bit aborted, input logic [31:0] header);
+    if (!aborted) begin
+      check_readout_reads(header);
+      if (!lossy && ready_mode == ReadyHigh && ready_stop_at < 0)
+        check_pass_accesses(header);
+    end
+    sram_rules::mark(sram_rules::FrameMark);
+    sram_rules::mark(sram_rules::PassMark);
+  endfunction
+
+  // One segment update, seen in the 128 cycles from cycle 0 - 8 of its schedule. Segment 0 reads
+  // no combined SRAM, every other one reads the other copy twice, and the last one writes the
+  // result slot. The last window also holds the start of the integrity pass, which is left to
+  // the pass's own check.
+  function automatic void check_segment_window(input int segment, input int segments);
+    bit last;
+    int port;
+    int address;
+    bit write;
+    int slot;
+    int got;
+    int want;
+    int region;
+    int word;
+
+    updates_counted++;
+    last = (segment == segments - 1);
+    slot = 0;
+    for (int index = 0; index < 32; index++)
+      if (sram_rules::writes_since(sram_rules::SegmentMark, 6, 128 + index) != 0)
+        slot = 1;
+
+    for (int index = 0; index < sram_rules::Ports * sram_rules::Words * 2; index++) begin
+      port = index / (2 * sram_rules::Words);
+      address = (index / 2) % sram_rules::Words;
+      write = index % 2;
+      if (port >= 4 && address >= 256)
+        continue;
+      region = (port < 4) ? address / 32 : address / 32 % 8;
+      word = address % 32;
+      got = write ? sram_rules::writes_since(sram_rules::SegmentMark, port, address)
+                  : sram_rules::reads_since(sram_rules::SegmentMark, port, address);
+      if (port < 4) begin
+        if (!write && last)
+          continue;
+        want = (write && port == segment / 16 && region == segment % 16 && word < sram_rules::Pairs) ? 1 : 0;
+      end else if (port < 6) begin
+        if (last && (region == 2 || region == 4))
+          continue;
+        want = (!write && segment != 0 && region == ((segment % 2 == 1) ? 0 : 1)) ? 2 : 0;
+      end else begin
+        if (!write || (last && (region == 3 || region == 5)))
+          continue;
+        want = (region == (last ? 2 + 2 * slot : segment % 2)) ? 1 : 0;
+      end
+      if (got != want) begin
+        fail($sformatf("update of segment %0d of %0d: %0d %s of word %0d on %s, expected %0d",
+                       segment, segments, got, sram_rules::pick(write, "writes", "reads"), address, sram_rules::port_name(port), want));
+        return;
+      end
+    end
+  endfunction
+
+  // Follows the next play of a case whose segment syncs all come 128 cycles apart and are all
+  // accepted, and checks each update in its own window.
+  task automatic watch_segments();
+    int plays;
+    int segments;
+    int segment;
+    int sync_cycle;
+
+    plays = stim_plays;
+    wait (stim_plays != plays);
+    segments = int'(case_register(RegSegments));
+    if (segments == 0 || segments > 64)
+      segments = 64;
+    segment = -1;
+    for (int line = 0; line < stim_length; line++) begin
+      if (stim[line][51])
+        segment = 0;
+      if (stim[line][50] && segment >= 0 && segment < segments) begin
+        sync_cycle = stim_start_cycle + line;
+        wait (sram_rules::cycle > sync_cycle + 119);
+        sram_rules::mark(sram_rules::SegmentMark);
+        wait (sram_rules::cycle > sync_cycle + 247);
+        check_segment_window(segment, segments);
+        segment++;
+      end
+    end
+  endtask
+
   // readout protocol
   assert property (@(posedge clk) disable iff (!armed || !rst_n)
                    readout_valid && !readout_ready |=> readout_valid && $stable(readout_data) && $stable(readout_last))
@@ -644,6 +881,10 @@ module sts_che_tb;
     cfg_addr = index;
     cfg_wdata = data;
     cfg_req = 1'b1;
+    if (write && index == RegControl) begin
+      control_unsure = 1'b1;
+      control_reset_seen = 1'b0;
+    end
 
     guard = 0;
     do begin
@@ -663,6 +904,10 @@ module sts_che_tb;
     end while (cfg_ack !== 1'b1);
     read_data = cfg_rdata;
     cfg_req = 1'b0;
+    if (write && index == RegControl && !control_reset_seen) begin
+      control_enable = data[0];
+      control_unsure = 1'b0;
+    end
 
     guard = 0;
     do begin
@@ -755,6 +1000,7 @@ module sts_che_tb;
     drive_quiet();
     repeat (3) @(negedge clk);
     armed = 1'b1;
+    sram_rules::arm();
     repeat (6) @(negedge clk);
     rst_n = 1'b1;
     @(negedge reg_clk);
@@ -811,6 +1057,9 @@ module sts_che_tb;
       if (frame_file[frame_start[f]][14:7] != {7'd64, 1'b1})
         fail($sformatf("workload frame %0d is not a complete frame of 64 segments", f));
 
+    fork
+      watch_segments();
+    join_none
     run_case("workload", 40000);
 
     // no segment sync ignored, no packet dropped
@@ -846,7 +1095,18 @@ module sts_che_tb;
     expect_case_frames(packets + 1);
     rx_headers.delete();
     play_stim_until(last_segment + 127 + 600 - stim_first_packet);
-    play_stim();
+
+    // The stopping packet sync goes in about 600 cycles into the pass, a few reads into a segment,
+    // so that an access after the stop would show at the SRAM pins. Its line starts
+    // stim_first_packet + 1 cycles after the play, and a segment of the pass takes 57 cycles.
+    while ((sram_rules::cycle + stim_first_packet + 1 - sram_rules::integrity_run_start) % 57 != 5)
+      @(negedge clk);
+    start_stim();
+    wait_stim_line(stim_first_packet + 2);
+    if (sram_rules::stop_sync - sram_rules::integrity_run_start != 5)
+      fail($sformatf("the packet sync came %0d cycles after a segment's first integrity read, not 5",
+                     sram_rules::stop_sync - sram_rules::integrity_run_start));
+    wait (!stim_busy);
     wait_frames(20000);
     expect_quiet(300);
     if (rx_headers.size() != 2 || rx_headers[0][7] !== 1'b0)
@@ -872,6 +1132,9 @@ module sts_che_tb;
     // STATUS while segments are collected and during the integrity pass
     apply_regs();
     expect_case_frames(0);
+    fork
+      watch_segments();
+    join_none
     start_stim();
     wait_stim_line(stim_first_packet + 5 * 128);
     reg_read(RegStatus, status);
@@ -1361,6 +1624,7 @@ module sts_che_tb;
     logic [31:0] status;
     logic [31:0] offered;
     int waited;
+    int reads_before;
 
     load_case("drift");
     apply_regs();
@@ -1436,6 +1700,32 @@ module sts_che_tb;
     expect_quiet(200);
     check_counts(0, "COUNTS after BIST");
     check_packet_number(4, "after BIST");
+
+    // A fifth packet, with bist_en rising five reads into the integrity pass of its fourth segment
+    // (word 5 of place 3 in u_segment_mem[0]). BIST then writes that place at once, and no frame
+    // follows.
+    reads_before = sram_rules::segment_reads;
+    start_stim();
+    wait (sram_rules::segment_reads >= reads_before + 3 * 32 + 5);
+    forbid_valid = 1'b1;
+    bist_last_valid = 1'b0;
+    for (int word = 0; word < 24; word++)
+      bist_cycle(1'b1, 3'd0, 96 + word, 1'b1, 1'b1, 1'b0, bist_pattern(0, 96 + word, 7), {64{1'b1}}, word >= 3);
+    bist_idle(1'b1, 2);
+    for (int word = 3; word < 24; word++)
+      bist_cycle(1'b1, 3'd0, 96 + word, 1'b1, 1'b0, 1'b1, '0, '0, 1'b1);
+    bist_idle(1'b1, 6);
+    reg_read(RegStatus, status);
+    if (status[4:0] !== 5'b00100 || status[15:8] !== 8'd5)
+      fail($sformatf("STATUS %08h after bist_en rose in the integrity pass", status));
+    wait (!stim_busy);
+    bist_last_valid = 1'b0;
+    bist_idle(1'b0, 8);
+    reg_read(RegStatus, status);
+    if (status[4:0] !== 5'b00000)
+      fail($sformatf("STATUS %08h after the integrity pass was stopped by BIST", status));
+    forbid_valid = 1'b0;
+    expect_quiet(200);
   endtask
 
   // readout backpressure
@@ -1520,6 +1810,7 @@ module sts_che_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    sram_rules::start(test_name);
     start_bench();
 
     case (test_name)
@@ -1539,10 +1830,25 @@ module sts_che_tb;
       fail($sformatf("a frame of %0d words never ended with readout_last", rx_frame.size()));
     if (expected_frames.size() != 0)
       fail($sformatf("%0d expected frames were never checked", expected_frames.size()));
-    if (errors == 0)
+    for (int port = 0; port < sram_rules::Ports; port++) begin
+      int read_total;
+      int write_total;
+      read_total = 0;
+      write_total = 0;
+      foreach (sram_rules::reads[port][address]) begin
+        read_total += sram_rules::reads[port][address];
+        write_total += sram_rules::writes[port][address];
+      end
+      $display("%s: %0d reads, %0d writes, %0d BIST accesses", sram_rules::port_name(port), read_total, write_total,
+               sram_rules::bist_accesses[port]);
+    end
+    $display("SRAM counts held: %0d segment updates, %0d integrity passes, %0d frames", updates_counted, passes_counted,
+             frames_counted);
+    sram_rules::report();
+    if (errors == 0 && sram_rules::errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $display("BENCH FAIL %s: %0d errors, %0d at the SRAM pins", test_name, errors, sram_rules::errors);
     $finish;
   end
 
