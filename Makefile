@@ -431,6 +431,17 @@ signoff-macro:
 signoff-row:
 	signoff run signoff/sts_che_row.toml --out $(SIGNOFF_OUT)/sts_che_row
 
+# Release runs of both levels. The macro must pass. The row's verdict is
+# printed, since its open items (signoff/pending) bar it from a release.
+.PHONY: release
+release:
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/sts_che_row.toml --release --out $(SIGNOFF_OUT)/release_sts_che_row \
+	    > $(SIGNOFF_OUT)/release_sts_che_row.log 2>&1 & row=$$!; \
+	signoff run signoff/sts_che.toml --release --out $(SIGNOFF_OUT)/release_sts_che > $(SIGNOFF_OUT)/release_sts_che.log 2>&1; \
+	    status=$$?; wait $$row; tail -1 $(SIGNOFF_OUT)/release_sts_che.log; tail -1 $(SIGNOFF_OUT)/release_sts_che_row.log; \
+	    exit $$status
+
 signoff:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \

@@ -31,6 +31,7 @@ Early SRAM clock                                       route     +0.670    0    
 Layout sign-off, first routed layout                   sign-off  +0.465(4) 0        +0.035    0        0     1.430
 Register bus held on reg_clk, hold at both corners (6) route     +0.776    0        +0.078(5) 0        0     1.438
 Register bus held on reg_clk, hold at both corners (6) sign-off  +0.798(4) 0        +0.044    0        0     1.438
+Row sign-off with routed joints (7)                    sign-off  -0.520    \-       -1.580    0        0     \-
 ====================================================== ========= ========= ======== ========= ======== ===== =====
 
 (1) The synthesis estimate of the layout, not a timed placement.
@@ -50,6 +51,12 @@ corners together, so hold is the worse of the two, here the fast corner's.
 (6) The register port change and the runs that led to it are recorded in
 First full sign-off runs. The sign-off row is the full command on the
 rebuilt layout, which gave SIGNOFF PASS.
+
+(7) The row of four copies, timed from their views. Both misses are on
+port paths, which the command counts from the row's ports because it finds
+no register at that level (record Row sign-off with routed joints). DRC is
+the command's, with the copies as black boxes, and our strips across the
+seams found 0 as well.
 
 These times on 8 threads are from a full run from a clean build folder up
 to the repaired placement, at the time of the early sign-off check of the

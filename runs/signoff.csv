@@ -16,5 +16,13 @@ sts_che,wire_length_um,2.81428e+06
 sts_che_row,cell_area_um2,0
 sts_che_row,core_area_um2,1.04917e+07
 sts_che_row,die_area_um2,1.04917e+07
+sts_che_row,excepted_endpoints,32
+sts_che_row,exceptions,12
+sts_che_row,hold_slack_ns,-1.57968
+sts_che_row,max_delays_ns,54.053
+sts_che_row,period_ns,8.012
+sts_che_row,power_mw,129.063
+sts_che_row,setup_slack_ns,-0.520072
 sts_che_row,synth_cells,0
-sts_che_row,wire_length_um,0
+sts_che_row,timed_endpoints,3112
+sts_che_row,wire_length_um,826.08

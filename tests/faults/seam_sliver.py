@@ -19,7 +19,7 @@ metal3 = layout.layer(30, 0)
 half = args.size_um / 2
 top.shapes(metal3).insert(db.DBox(args.seam_x_um - half, args.y_um - half, args.seam_x_um + half, args.y_um + half))
 
-damaged = f"{args.gds}.damaged"
+damaged = f"{args.gds}.damaged.gds"
 layout.write(damaged)
 os.replace(damaged, args.gds)
 print(f"seam_sliver: {args.size_um} um Metal3 square at ({args.seam_x_um}, {args.y_um}) in {args.gds}")

@@ -53,23 +53,33 @@ from a report, a review or a failing test.
 
 Closed: the specification and the two reviews' cases, the bit-exact model
 and its vectors, the RTL at LAGS = 64, the testbenches (eight runs at the
-macro, two at the row), the constraints by mode, the flow from synthesis to
-GDS with scan chains, clock trees and routing, the hand-off views (GDS,
-LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC by
-`make handoff`), the row's DEF and GDS, the row timing check, the
-four-state reset check and the gate-level scan shift through all eight
-chains. The macro passes the sign-off command in full.
+macro with monitors at every SRAM port, two at the row), the constraints by
+mode, the flow from synthesis to GDS with scan chains, clock trees and
+routing, the hand-off set (GDS, LEF, Liberty at slow, typical and fast,
+netlist, SPEF, and plain SDC for func and shift at each corner, by
+`make handoff`), the row's DEF with every joint routed and its GDS, the row
+timing check, the four-state reset check and the gate-level scan shift
+through all eight chains. Each of our own checks has a planted fault that
+the sign-off command's faults check sees it catch. The macro passes the
+sign-off command in full.
 
-Open: the row's layout and timing checks in the sign-off command
-(parasitics, slack, clocks, electrical, sdc, constrained, corners,
-exceptions, power, ir, routing, antenna, drc, lvs). The row joins its
-copies by abutment and owns no wire, and the command stops on it
-("extraction found no routed net", "the database holds no routed wire").
-Each stands in `signoff/pending` with the check of our own that stands in:
-`make check-row` for the row's timing, `flow/check_seams.py` for the seams
-in the merged GDS, the row's early constraint check in CI, and the macro's
-own run for what lies inside each copy. No testbench run fails, so
-`signoff/pending` is the one list of open items.
+Open: the row stands at SIGNOFF OPEN on two checks, each a `tool:` row in
+`signoff/pending`:
+
+- slack, port paths only: the command counts the row's port budgets from
+  the clock at the row's ports, because it finds no register at that level,
+  so every port path is judged without the copies' own clock insertion
+  (worst -0.520 ns setup at slow, -1.580 ns hold). The macro's own run times
+  the same pins against the same budgets from the mean register arrival, and
+  `make check-row` holds the views to flat timing on every seam path.
+- electrical, port buffers: the command sees no buffer behind a view's
+  pins. The macro's own electrical check finds one behind every pin.
+
+The command's drc and lvs read the copies as black boxes, so
+`make check-row-drc` runs the kit's DRC deck on flat 40 um strips across
+every seam and along the row's edges (0 violations in 7 strips). Metal
+density is checked at neither level, so fill is the chip's. No testbench
+run fails, so `signoff/pending` is the one list of open items.
 
 ## Using it
 
@@ -85,13 +95,13 @@ netlist.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 sign-off command on the macro and the row, and runs our own checks
-(floorplan, equivalence, clock, four-state reset, scan shift, row timing).
-From a fresh clone of commit `2855fd7` it passed all 13 steps, with the
-macro at SIGNOFF PASS and the row at SIGNOFF OPEN (run record First full
-sign-off runs).
-Other targets: `make bench` and `make bench-row` (the testbenches alone),
-`make layout` (the macro to GDS), `make views`, `make row`,
-`make check-row`, `make handoff`, `make picture`.
+(floorplan, equivalence, clock, four-state reset, scan shift, clock
+insertion at each corner, hand-off constraints against the layout, LEF
+against GDS, row DRC across the seams, row timing). `make release` then
+runs both levels with `--release`. Other targets: `make bench` and
+`make bench-row` (the testbenches alone), `make layout` (the macro to GDS),
+`make views`, `make row`, `make check-row`, `make handoff`,
+`make picture`.
 
 Tools needed: the `signoff` command (the project's sign-off), Verilator,
 OpenROAD, KLayout, Python 3 with numpy and pytest, and the team's
