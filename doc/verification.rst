@@ -602,6 +602,41 @@ has zero delay and the hold of the chains is left to the sign-off timing.
 A netlist with a clock tree can race in a zero-delay run. None did here,
 and a race would show as a short chain.
 
+Faults in our own checks
+------------------------
+
+Every check of our own has been seen to fail on a bad input. Each such
+input is a ``[[fault]]`` of the sign-off configuration of its level
+(``signoff/sts_che.faults.toml``, ``signoff/sts_che_row.faults.toml``),
+planted by a patch or a script under ``tests/faults/`` in a copy of the
+project, and the command's faults check runs the check on the clean copy,
+where it must pass, and on the damaged one, where it must fail with the
+given message.
+
+============================= ================================================ ============================================
+Check                         Fault                                            Failure seen
+============================= ================================================ ============================================
+``make check-clock``          one SRAM clock pin behind a delay cell, after    skew 0.725 ns (tree) and 0.672 ns (routed)
+                              the tree and after routing                       over the 0.6 ns limit
+``flow/check_floorplan.py``   ``east_segment_sync`` one track off its west     the pair no longer at the same offset
+                              partner
+``flow/check_views.py``       the slow view's clock-to-output tables in the    fast arcs equal to the slow ones
+                              fast view
+scan shift                    scan data pin of flop 400 of chain 3 left open   chain 3 unknown, 1 of 8 chains fails
+four-state reset              ``readout_last`` without its reset               ``readout_last`` unknown after reset
+``make check-row``            one seam arc of the slow view 10% long           views and flat 402 ps apart at each seam
+``flow/check_seams.py``       copy 1 one grid step north in the row GDS        rails do not line up at two seams
+``make check-row-drc``        a 0.1 um Metal3 square across the second seam    the kit's deck finds it in that strip
+============================= ================================================ ============================================
+
+The two checks of the hand-off set were seen to fail on damaged copies run
+by hand, not as faults of the sign-off configuration. ``make check-handoff``
+failed on a hand-off SDC whose sample ``-max`` delay at the slow corner was
+10 ps short (setup 2.0022 against 1.9922 ns), and ``make check-lef`` on a LEF
+with one pin moved by 5 nm, one obstruction narrowed, a wrong size, an
+unknown statement, and on a GDS with a pin label renamed and a stray Metal4
+square.
+
 Running
 -------
 
@@ -610,9 +645,10 @@ Running
 ``build/bench/``. The simulator build reads the RTL list of the design
 description, the PDK's own SRAM models in place with ``FUNCTIONAL``
 defined, and a behavioural model of the clock-gate cell
-(``tb/cells/sg13g2_slgcp_1.v``). For the top-level bench the SRAM macro
-files give way to ``tb/sram_models.sv`` around the PDK's functional cores. That model serves our own runs only,
-because the sign-off brings its own cell models. A run that fails on the
+(``tb/cells/sg13g2_slgcp_1.v``), which serves our own runs only because the
+sign-off brings its own cell models. For the top-level bench the SRAM macro
+files give way to ``tb/sram_models.sv`` around the PDK's functional cores,
+as in the sign-off runs. A run that fails on the
 current RTL is listed in ``signoff/pending``, the project's one list of
 open items.
 
