@@ -414,9 +414,10 @@ $(HANDOFF_OUT)/SHA256SUMS: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/sts_che
 
 # Full sign-off: every level from a clean checkout to GDS, the sign-off
 # command on each, and our own checks. Every step runs even when an earlier
-# one fails, and the last line counts them.
-SIGNOFF_STEPS = layout check-floorplan equivalence power-sources reset-state scan-shift \
-    signoff-macro clock-insertion synth-row views handoff check-handoff check-lef row check-row-drc check-row signoff-row
+# one fails, and the last line counts them. The views come before the
+# macro's run, whose faults check damages a copy of them.
+SIGNOFF_STEPS = layout check-floorplan equivalence power-sources reset-state scan-shift views \
+    signoff-macro clock-insertion synth-row handoff check-handoff check-lef row check-row-drc check-row signoff-row
 
 .PHONY: power-sources signoff-macro signoff-row signoff
 
