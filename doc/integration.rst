@@ -461,20 +461,26 @@ join their grids.
 The row
 ~~~~~~~
 
-``make row`` builds the row's DEF from the abstract and its GDS from the
-macro's GDS. Copy c is placed at x = c x 1,448.64 um, unturned, which gives
-an outline of 5,794.56 by 1,810.62 um. Every port X of copy c becomes the
-row port X_c (``sample_i_2[5]``, ``clk_3``), except the ``west_`` ports of
-copy 0 and the ``east_`` ports of copy 3, which keep their names. The
-script checks the row's 1,560 signal ports bit for bit against the row
-netlist. The TopMetal1 pins of all four copies are the row's VDD and VSS
-pins.
+``make row`` builds the row from the hand-off set alone: its DEF from the
+hand-off LEF and its GDS from the hand-off GDS. Copy c is placed at
+x = c x 1,448.64 um, unturned, which gives an outline of 5,794.56 by
+1,810.62 um. Every port X of copy c becomes the row port X_c
+(``sample_i_2[5]``, ``clk_3``), except the ``west_`` ports of copy 0 and the
+``east_`` ports of copy 3, which keep their names. The script checks the
+row's 1,560 signal ports bit for bit against the row netlist. The TopMetal1
+pins of all four copies are the row's VDD and VSS pins.
 
 Each ``east_`` pin of copy c abuts the ``west_`` pin of copy c + 1 on a net
-named as in the row RTL (``seam_polarity[0]`` joins copy 0 to copy 1), so
-the row has no wire of its own. The DEF script checks the pin pairs from
-the abstract, and the GDS check reads the merged GDS and compares, at every
-seam, the drawn metal that reaches the seam line from either side:
+named as in the row RTL (``seam_polarity[0]`` joins copy 0 to copy 1). Every
+joint is also a routed wire in the row's DEF, drawn inside the pins it
+joins: a Metal3 wire of 1.44 um across each seam, and a wire along the copy's
+pin under each row port. The sign-off command extracts, times and traces the
+row from those wires. A row port shape reaches 5 nm further into the row
+than the copy's pin, on the pin's own track, because extraction stops on a
+port shape that lies wholly inside a cell pin. The DEF script checks the pin
+pairs from the abstract, and the GDS check reads the merged GDS and
+compares, at every seam, the drawn metal that reaches the seam line from
+either side:
 
 ========================== ==================================================
 Seam join                  At each of the three seams
@@ -483,6 +489,12 @@ pass-through pins, Metal3  4 of 4 pairs meet, over 0.2 um along the seam
 rails, Metal1              474 shapes meet at the same heights
 straps, Metal5             95 shapes meet at the same heights
 ========================== ==================================================
+
+The sign-off command's DRC reads the copies as black boxes. ``make
+check-row-drc`` therefore runs the kit's DRC deck, without its density
+rules, on the merged GDS flattened in strips of 40 um: one across each seam
+and one along each edge of the row. It found no violation in the seven
+strips (run record Row sign-off with routed joints).
 
 Row timing check
 ~~~~~~~~~~~~~~~~
