@@ -193,7 +193,8 @@ fast    ``reg_clk`` registers  87    0.175    0.178  0.188  0.197  0.199
 ======= =========== ========== ===== ======== ====== ====== ====== =======
 
 Earliest is the smallest early arrival over the sinks and latest the
-largest late arrival. The fast rows read the SRAMs' -55 C views (section
+largest late arrival. The release run (run record Release 1.0) gave the same
+figures to the last digit. The fast rows read the SRAMs' -55 C views (section
 Liberty views). At every corner the register mean agrees with sign-off's
 mean arrival in the table above to better than 0.001 ps. At the slow
 corner both give 2.0732 ns for ``clk`` and 0.4435 ns for ``reg_clk``.
@@ -333,8 +334,8 @@ another timer, and it is a tenth of the 50 ps that the row check allows at
 a seam. A change of 10 ps to the sample budget in one file fails the
 check.
 
-The figures below come from the routed layout in ``build/sts_che``, timed
-at commit 76ba02d with the hand-off constraint scripts added. Each cell
+The figures below come from ``make check-handoff`` in the release run
+(commit ``bd26769``, run record Release 1.0). Each cell
 gives the hand-off slack, then the layout's, in ns. Both runs read the
 unscaled hand-off SPEF, so the slow and fast slacks are estimates of those
 corners, while the comparison between the runs is like for like. The

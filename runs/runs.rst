@@ -32,6 +32,8 @@ Layout sign-off, first routed layout                   sign-off  +0.465(4) 0    
 Register bus held on reg_clk, hold at both corners (6) route     +0.776    0        +0.078(5) 0        0     1.438
 Register bus held on reg_clk, hold at both corners (6) sign-off  +0.798(4) 0        +0.044    0        0     1.438
 Row sign-off with routed joints (7)                    sign-off  -0.520    \-       -1.580    0        0     \-
+Release 1.0, macro (8)                                 sign-off  +0.798(4) 0        +0.044    0        0     1.438
+Release 1.0, row (8)                                   sign-off  -0.520    \-       -1.580    0        0     \-
 ====================================================== ========= ========= ======== ========= ======== ===== =====
 
 (1) The synthesis estimate of the layout, not a timed placement.
@@ -57,6 +59,10 @@ port paths, which the command counts from the row's ports because it finds
 no register at that level (record Row sign-off with routed joints). DRC is
 the command's, with the copies as black boxes, and our strips across the
 seams found 0 as well.
+
+(8) From a fresh clone of ``bd26769`` with an empty build folder, by
+``make signoff`` and ``make release`` (record Release 1.0). The macro
+passes both runs, and the row stays open on the port items of (7).
 
 These times on 8 threads are from a full run from a clean build folder up
 to the repaired placement, at the time of the early sign-off check of the

@@ -17,30 +17,37 @@ The routed macro, 1,448.64 by 1,810.62 um, from the layout run at commit
 
 ## Targets
 
-The macro's figures come from its full sign-off run (`make signoff-macro`)
-and our own checks on the layout built from commit `fd02d16`. The row's
-come from `make check-row` on the same layout. The macro signs off
-(SIGNOFF PASS). The row does not: the sign-off command stops on a level
-that owns no wire, so those checks stand open as `tool:` rows in
-`signoff/pending`, with our own checks in their place (see Status).
+This is release 1.0 (release note in doc/). The figures come from the
+release run, `make signoff` and `make release` in a fresh clone of commit
+`bd26769` with an empty build folder (run record Release 1.0). Its routed
+DEF is byte for byte the one of the previous full run. The macro signs
+off (SIGNOFF PASS, and PASS with `--release`). The row stands at SIGNOFF
+OPEN on two `tool:` rows of `signoff/pending` (see Status).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Setup, func and shift, slow and fast corners, 5% OCV | slack at least 0 | +0.798 ns (func, slow) | sign-off, slack |
 | Hold, func and shift, every corner | slack at least 0 | +0.044 ns (func, fast) | sign-off, slack |
-| Clock insertion at the slow corner, every sink | at most 2.7 ns | 2.249 ns at most, 2.073 ns mean | `make check-clock`; sign-off, clocks |
-| Clock skew, SRAM clock pins included | at most 0.6 ns | 0.402 ns | `make check-clock` |
-| Static IR drop in the macro | at most 2.5% of each rail | 0.07% (0.84 mV), fed at the assumed TopMetal2 crossings | sign-off, ir |
-| Segment update, last sample to last combined write | at most 128 cycles | 109 cycles | testbench workload (`FIGURE segment_update_cycles`) |
+| Clock insertion at the slow corner, every sink | at most 2.7 ns | 2.249 ns at most, 2.073 ns mean (2.331 ns at most with max RC) | `make check-clock`, `make clock-insertion`; sign-off, clocks |
+| Clock skew, SRAM clock pins included | at most 0.6 ns | 0.402 ns (0.432 ns with max RC) | `make check-clock`, `make clock-insertion` |
+| Static IR drop in the macro | at most 2.5% of each rail | 0.07% (0.84 mV), an estimate at the assumed TopMetal2 feed | sign-off, ir |
+| Segment update, last sample to last combined write | at most 128 cycles | 109 cycles | testbench workload; sign-off, goals |
+| Outline fixed at RTL freeze | die at most 2,622,937 um2 | 2,622,936.6 um2 (1,448.64 by 1,810.62 um) | sign-off, goals |
+| Row outline, four copies | die at most 10,491,747 um2 | 10,491,746.2 um2 | sign-off of the row, goals |
 | Row, views against flat timing across every seam | within 50 ps at every corner | 11.4 ps (slow), 10.2 ps (typical), 9.1 ps (fast) | `make check-row` |
+| Row seams and edges, kit DRC deck | clean | 0 violations in 7 strips of 40 um | `make check-row-drc` |
+| Hand-off constraints against the layout's timing | within 5 ps | 0.1 ps, every clock and port group, both modes, three corners | `make check-handoff` |
+| Hand-off LEF against GDS | size, pins and obstructions agree | 1,572 pin shapes match, no metal outside pins and obstructions | `make check-lef` |
 | Cells | about 32,000 planned (ceiling 64,000) | 27,938 after synthesis, LAGS = 64 | sign-off, size |
 | Starting utilization | 54% | 53.91% | `flow/floorplan.py` |
 | Outline height over width | 1.25 | 1.2516 (core) | `flow/floorplan.py` |
 | DRC and LVS (kit decks, no waiver) | clean | 0 violations; LVS matches | sign-off, drc and lvs |
 | Coverage | 90% of lines and branches | 99.3% and 98.7% | sign-off, coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off, mutants |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off, mutants |
+| Own checks seen to fail | each once | 6 faults caught at the macro, 3 at the row | sign-off, faults |
 
-Power on the sustained workload is 32.3 mW at the typical corner.
+Power on the sustained workload is 32.3 mW at the typical corner, with
+activity from a run without cell delays.
 
 ## RTL freeze
 
