@@ -70,22 +70,14 @@ def inner(window):
                   window.top - (margin if window.top < row.top else 0))
 
 
-def marker_boxes(text):
-    boxes = []
+def marker_box(text):
     kind, _, body = text.partition(":")
-    kind = kind.strip()
-    if kind == "box":
-        box = db.DBox.from_s(body.strip())
-        boxes.append(box)
-    elif kind == "polygon":
-        boxes.append(db.DPolygon.from_s(body.strip()).bbox())
-    elif kind == "edge-pair":
-        boxes.append(db.DEdgePair.from_s(body.strip()).bbox())
-    elif kind == "edge":
-        boxes.append(db.DEdge.from_s(body.strip()).bbox())
-    else:
+    readers = {"box": db.DBox, "polygon": db.DPolygon, "edge-pair": db.DEdgePair, "edge": db.DEdge}
+    reader = readers.get(kind.strip())
+    if reader is None:
         fail(f"unparsed marker value: {text[:80]}")
-    return boxes
+    shape = reader.from_s(body.strip())
+    return shape if reader is db.DBox else shape.bbox()
 
 
 total = 0
@@ -121,12 +113,12 @@ for name, window in windows.items():
         values = [value.text or "" for value in item.iter("value")]
         if not values:
             fail(f"{name}: marker of {rule} without a shape")
-        for box in marker_boxes(values[0]):
-            marker = db.Box(round(box.left / dbu), round(box.bottom / dbu), round(box.right / dbu), round(box.top / dbu))
-            if keep.contains(marker.p1) and keep.contains(marker.p2):
-                found.setdefault(rule, []).append(marker)
-            else:
-                cut += 1
+        box = marker_box(values[0])
+        marker = db.Box(round(box.left / dbu), round(box.bottom / dbu), round(box.right / dbu), round(box.top / dbu))
+        if keep.contains(marker.p1) and keep.contains(marker.p2):
+            found.setdefault(rule, []).append(marker)
+        else:
+            cut += 1
     count = sum(len(markers) for markers in found.values())
     total += count
     size = f"{window.width() * dbu:.2f} x {window.height() * dbu:.2f} um"

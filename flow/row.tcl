@@ -43,8 +43,9 @@ proc pin_shapes {copy mterm} {
 
 # A row port lies on its copy's pin. Extraction stops on a port shape that
 # lies wholly inside a cell's pin (ODB-0420), so the port shape reaches one
-# manufacturing grid step further into the row than the pin. It is a pin
-# shape only: the wire below stays inside the copy's pin.
+# manufacturing grid step further into the row than the pin. The GDS map
+# draws port shapes as metal, so that step is 5 nm of drawn metal on the
+# pin's own track and net.
 proc add_port {net name copy mterm io_type} {
     set bterm [odb::dbBTerm_create $net $name]
     $bterm setIoType $io_type
@@ -131,8 +132,8 @@ foreach {name type} {VDD POWER VSS GROUND} {
 # Every signal net of the row gets one straight wire on its pins' layer,
 # drawn inside the pins it joins: across the seam from the east_ pin of one
 # copy to the west_ pin of the next, and along the copy pin under a row
-# port. It adds no metal beyond the pins, and it gives extraction, timing
-# and the decks a routed net to read.
+# port. The wire adds no metal beyond the pins, and it gives extraction,
+# timing and the decks a routed net to read.
 set wires 0
 set encoder [odb::dbWireEncoder]
 foreach net [$block getNets] {
