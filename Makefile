@@ -8,6 +8,7 @@ OUT = build/$(DESIGN_NAME)
 include flow/settings.mk
 include tools/tools.mk
 include tb/bench.mk
+include flow/eco.mk
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(DESIGN_NAME).json"))["files"]))')
 SDC_FUNC = constraints/$(DESIGN_NAME)_func.sdc

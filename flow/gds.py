@@ -47,7 +47,10 @@ for layer_index in layout.layer_indexes():
     if (info.layer, info.datatype) in {(189, 0), (63, 0)}:
         cell.shapes(layer_index).clear()
 
-layout.write(f"{out}/final.gds")
+# No timestamps, so that a rebuild gives the same bytes
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(f"{out}/final.gds", save)
 
 # Pins as the decks read them: a shape on the pin datatype and a label
 pins = 0
