@@ -8,6 +8,9 @@ request/acknowledge register port on the reference clock. This page gives
 what is seen at the ports and registers. The arithmetic behind the results
 is in the specification (sections Tracking, Integrity pass and Memories).
 
+This page describes release 1.1. Release 1.0 differs only in header bit 4,
+which reads 0 there, and in the ``ID`` register, which reads 0x43484501.
+
 Every signal is active high unless its name ends in ``_n``. Every port on
 ``clk`` is sampled and driven on the rising edge of ``clk``. Ports on
 ``reg_clk`` are sampled and driven on the rising edge of ``reg_clk``.
@@ -200,7 +203,7 @@ read as 0.
 ===== ============ ==== ======================================================
 Index Name         Type Fields
 ===== ============ ==== ======================================================
-0x00  ID           RO   [31:0] 0x43484501
+0x00  ID           RO   [31:0] 0x43484502 (release 1.0: 0x43484501)
 0x01  CONTROL      RW   [0] enable, reset 0; [5:4] row position, reset 0
 0x02  SEGMENTS     RW   [6:0] segments per packet S, reset 64
 0x03  THRESHOLD_A  RW   [15:0] threshold 1, [31:16] threshold 2, reset 0
@@ -252,7 +255,9 @@ Word           Contents
 ============== ===============================================================
 0 (header)     [31:24] packet number; [22:16] segments S; [14:8] checked N;
                [7] integrity complete (N equals S); [6] overrun, at least one
-               result was lost since the previous frame; [5] aborted
+               result was lost since the previous frame; [5] aborted;
+               [4] full scale, pass 2 wrote a combined tap part of 0x7FFF or
+               0x8000 for the packet, clipped or not (0 in release 1.0)
 1 to LAGS      combined tap k = word - 1: [31:16] quadrature, [15:0] in-phase,
                16-bit two's complement
 LAGS+1 and on  segment s = word - LAGS - 1: [31:16] magnitude key of the
@@ -263,46 +268,74 @@ LAGS+1 and on  segment s = word - LAGS - 1: [31:16] magnitude key of the
 The packet number counts accepted packet syncs since the compute reset,
 starting at 0, modulo 256. ``readout_last`` is 1 on the last word.
 
+Bit 4 is the packet's full-scale flag. It stays 1 when such a tap falls back
+below full scale in a later segment, and the integrity results never set it.
+The rule is in the specification (sections Pass 2: rotate and combine and
+Result slots).
+
 An aborted frame is a single word with header bits [31:24] of the frame it
-ends, bit 5 set and every other bit 0. It is sent only to close a frame
-that ``bist_en`` cut short (section Requests that meet).
+ends, bit 5 set and every other bit 0, so its bit 4 is 0 even when the
+frame it ends has bit 4 set. It is sent only to close a frame that
+``bist_en`` cut short (section Requests that meet).
 
 Requests that meet
 ------------------
 
-==================================== ===============================================
-Case                                 Outcome
-==================================== ===============================================
-Tracking and readout on a combined   Port A belongs to tracking and integrity. On
-SRAM                                 port B, a tracking or integrity write wins and
-                                     the readout's read waits a cycle. The readout
-                                     only reads a slot that no write can address.
-Register write during a packet       Sampled fields take effect at the next packet
-                                     sync. The counts and the latency take a clear
-                                     at once.
-BIST against functional access       ``bist_en`` aborts the packet and the
-                                     integrity pass, idles tracking and discards
-                                     both result slots. The functional side makes
-                                     no SRAM access while ``bist_en`` is 1.
-``bist_en`` during a frame           The offered word stays until it is taken.
-                                     The next word is the aborted frame word with
-                                     ``readout_last``, then ``readout_valid`` falls.
-                                     A frame waiting to start is discarded unseen.
-Packet sync during segments          The packet is dropped (no frame) and counted;
-                                     the sync starts the new packet.
-Packet sync during integrity pass    The pass stops. The frame is released with
-                                     the segments checked so far, bit 7 at 0, and
-                                     the sync starts the new packet.
-Readout stalled across packets       A packet never writes the slot being read
-                                     out. A finished frame waiting behind it is
-                                     replaced by the next one, which counts a lost
-                                     result and sets the overrun bit in the next
-                                     frame sent.
-Segment sync inside a segment        Ignored and counted.
-Segment sync after S segments        Ignored and counted.
-Segment and packet sync together     The packet starts and the segment is its
-                                     first.
-Register access and compute reset    The access is performed once, after the
-                                     reset ends (section Resets in the
-                                     specification).
-==================================== ===============================================
+======================================== ===============================================
+Case                                     Outcome
+======================================== ===============================================
+Tracking and readout on a combined SRAM  Port A belongs to tracking and integrity. On
+                                         port B, a tracking or integrity write wins and
+                                         the readout's read waits a cycle. The readout
+                                         only reads a slot that no write can address.
+Register write during a packet           Sampled fields take effect at the next packet
+                                         sync. The counts and the latency take a clear
+                                         at once.
+BIST against functional access           ``bist_en`` aborts the packet and the integrity
+                                         pass, idles tracking and discards both result
+                                         slots. The functional side makes no SRAM access
+                                         while ``bist_en`` is 1.
+``bist_en`` during a frame               The offered word stays until it is taken. The
+                                         next word is the aborted frame word with
+                                         ``readout_last``, then ``readout_valid`` falls.
+                                         A frame waiting to start is discarded unseen.
+Packet sync during segments              The packet is dropped (no frame) and counted;
+                                         the sync starts the new packet.
+Packet sync during integrity pass        The pass stops. The frame is released with the
+                                         segments checked so far, bit 7 at 0, and the
+                                         sync starts the new packet.
+Readout stalled across packets           A packet never writes the slot being read out.
+                                         A finished frame waiting behind it is replaced
+                                         by the next one, which counts a lost result and
+                                         sets the overrun bit in the next frame sent.
+Packet sync during segments, flag set    The packet is dropped with its flag, so the
+                                         flag never reaches a frame. The new packet's
+                                         frame carries only its own flag.
+Packet sync during integrity, flag set   Pass 2 of all S segments has run by then, so
+                                         the frame released carries the flag of all S
+                                         segments, whatever N is. The sync clears the
+                                         flag for the new packet only.
+Two frames waiting, flags differ         Each frame carries its own packet's flag, in
+                                         either slot and however long the readout
+                                         stalls.
+Third packet replaces a waiting frame    The frame sent carries the flag of the
+                                         replacing packet, not that of the lost frame.
+``bist_en`` during a packet              The packet is aborted and both slots are
+                                         discarded, so neither its flag nor that of a
+                                         frame waiting in a slot reaches the readout. A
+                                         frame cut short ends with the aborted frame
+                                         word, whose bit 4 is 0. The first packet after
+                                         BIST starts with the flag at 0.
+Compute reset during a packet            The reset clears the flag with the packet and
+                                         both slots, and ``CONTROL.enable`` is 0 after
+                                         it. A packet sync right after the reset is
+                                         therefore ignored and not counted, and so are
+                                         its segment syncs. The first packet after
+                                         software sets ``enable`` again is number 0 and
+                                         carries only its own flag.
+Segment sync inside a segment            Ignored and counted.
+Segment sync after S segments            Ignored and counted.
+Segment and packet sync together         The packet starts and the segment is its first.
+Register access and compute reset        The access is performed once, after the reset
+                                         ends (section Resets in the specification).
+======================================== ===============================================

@@ -11,10 +11,11 @@ carrier drift from segment to segment, and adds each phase-corrected segment
 into a combined CIR. After the STS it checks every stored segment against
 the final combined CIR and streams the results out over valid/ready.
 
-The ports, registers and result frame are in the interface description
-(doc/interface.rst). The bit-exact reference model is ``model/che_model.py``.
-Where this text and the model differ, the difference is a bug in one of
-them, and this text decides.
+The ports, registers and result frame are in the interface description. The
+bit-exact reference model is ``model/che_model.py``. Where this text and the
+model differ, the difference is a bug in one of them, and this text decides.
+This text describes release 1.1, which adds the full-scale flag (section
+Pass 2: rotate and combine) to release 1.0.
 
 Data flow
 ---------
@@ -252,6 +253,22 @@ sat16 clamps to -32768 and 32767. The pass writes C' to the other copy of
 the combined CIR, or to the result slot for the packet's last segment, and
 writes X with the segment's angle, key, weight and rho to the segment SRAM.
 
+Pass 2 also keeps the packet's full-scale flag, which the frame reports in
+header bit 4. The flag is cleared when a packet sync is accepted. It is set
+by any pass-2 write of the packet in which ``C'i`` or ``C'q`` of a tap is
+32767 or -32768 (0x7FFF or 0x8000), whether or not it is the last
+segment's write to the result slot. The flag follows the value written and
+not the clipping, so a sum that lands on exactly 32767 sets it just as one
+that sat16 clips does. Once set, it stays set for the rest of the packet,
+even when a later segment brings the tap back below full scale. The
+integrity pass never sets it, whatever the halves of its result words hold.
+In release 1.0 there is no flag and header bit 4 reads 0.
+
+A first segment never sets the flag, because its ``C`` is 0 and the rounded
+term ``rne(Ri, 9)`` is at most 2,892 in size over every rho. A tap needs at
+least 12 segments to reach full scale, and 17 while rho stays 0, where the
+term is at most 2,044 in size.
+
 Integrity pass
 --------------
 
@@ -415,6 +432,15 @@ claimed. The claimed slot is filling until its frame is released, then
 ready. The readout streams ready slots oldest first. A dropped or aborted
 packet returns its filling slot to empty.
 
+A slot also holds the full-scale flag of its frame. The frame takes the
+packet's flag when it is released, after pass 2 of every segment has run.
+That holds for a frame released by a stopping packet sync too, whatever the
+number N of segments checked, and the sync clears the flag only for its own
+new packet. Nothing changes a frame's flag after that, so each frame carries
+the flag of its own packet however long it waits. A packet that replaces a
+ready frame brings its own flag into the slot. A dropped or aborted packet
+releases no frame, so its flag never reaches the readout.
+
 Wrappers
 ~~~~~~~~
 
@@ -459,20 +485,20 @@ a compute reset cuts a run short.
 Step                Segment SRAM of s    Each combined SRAM,  Each combined SRAM,
                                          port A               port B
 =================== ==================== ==================== =====================
-update of segment   LAGS/2 writes to its none                 LAGS/2 writes to copy
-s = 0               place                                     A, or to the result
+update of s = 0     LAGS/2 writes to its none                 LAGS/2 writes to copy
+                    place                                     A, or to the result
                                                               slot's CIR if s is
                                                               the last segment
-update of segment   LAGS/2 writes to its LAGS/2 reads of the  LAGS/2 writes to its
-s > 0               place                other copy in pass   own copy, or to the
+update of s > 0     LAGS/2 writes to its LAGS/2 reads of the  LAGS/2 writes to its
+                    place                other copy in pass   own copy, or to the
                                          1 and LAGS/2 more in result slot's CIR if
                                          pass 2               s is the last segment
-integrity pass,     LAGS/2 reads of its  LAGS/2 reads of the  one write of its
-segment s           place                slot's CIR           result word, on
+integrity pass, s   LAGS/2 reads of its  LAGS/2 reads of the  one write of its
+                    place                slot's CIR           result word, on
                                                               combined SRAM s mod
                                                               2 only
-readout of a frame  none                 none                 one read of each of
-with N results                                                the slot's LAGS/2 CIR
+readout, N results  none                 none                 one read of each of
+                                                              the slot's LAGS/2 CIR
                                                               words, and of the
                                                               result words (N/2
                                                               rounded up on
@@ -557,12 +583,12 @@ Resets
 Reset alone    What happens
 ============== ===============================================================
 ``rst_n``      Every compute flop but the pass-through returns to its reset
-               value: configuration, packet, loop, slots and counts. enable
-               is 0, so packet syncs are ignored until software enables the
-               copy again. A frame in progress ends without ``readout_last``.
-               An access whose ``cfg_ack`` has not risen is retried and
-               performed once after the reset; one whose ``cfg_ack`` has
-               risen completes normally.
+               value: configuration, packet, loop, full-scale flag, slots
+               and counts. enable is 0, so packet syncs are ignored until
+               software enables the copy again. A frame in progress ends
+               without ``readout_last``. An access whose ``cfg_ack`` has not
+               risen is retried and performed once after the reset; one
+               whose ``cfg_ack`` has risen completes normally.
 ``reg_rst_n``  The ``reg_clk`` side returns to drain with ``cfg_ack`` at 0, so
                it waits until its synchronizers have refilled (two
                ``reg_clk`` edges) and the compute side's acknowledge is seen
