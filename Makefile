@@ -381,12 +381,13 @@ $(HANDOFF_SDC_OUT)/handoff_%.tsv: $(HANDOFF_OUT)/SHA256SUMS flow/check_handoff_s
 # Clock insertion at each corner for the integration notes, on the
 # parasitics that the macro's sign-off run extracted
 INSERTION_OUT = build/clock_insertion
+INSERTION_SPEF_DIR = $(SIGNOFF_OUT)/sts_che/parasitics
 .PHONY: clock-insertion
 clock-insertion: $(OUT)/final.def $(SDC_FUNC) flow/clock_insertion.tcl
 	@mkdir -p $(INSERTION_OUT)
 	$(foreach corner,$(VIEW_CORNERS),INSERTION_CORNER=$(CORNER_$(corner)) INSERTION_OUT=$(INSERTION_OUT) \
 	    INSERTION_LIB_FILES="$(call corner_libs,$(corner))" INSERTION_DEF=$(OUT)/final.def \
-	    INSERTION_SPEF=$(SIGNOFF_OUT)/sts_che/parasitics/$(CORNER_$(corner)).spef INSERTION_SDC=$(SDC_FUNC) \
+	    INSERTION_SPEF=$(INSERTION_SPEF_DIR)/$(CORNER_$(corner)).spef INSERTION_SDC=$(SDC_FUNC) \
 	    $(RUN_TIMER) flow/clock_insertion.tcl > $(INSERTION_OUT)/$(CORNER_$(corner)).log 2>&1 || \
 	    { tail -20 $(INSERTION_OUT)/$(CORNER_$(corner)).log; exit 1; };)
 	cat $(foreach corner,$(VIEW_CORNERS),$(INSERTION_OUT)/$(CORNER_$(corner)).tsv)

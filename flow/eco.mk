@@ -2,7 +2,7 @@
 # patches in eco/
 
 ECO_SRC = build/eco1_src
-ECO_PATCHES = $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
+ECO_PATCHES = $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch eco/reset_state.patch)
 ECO_SOURCES = $(shell git ls-files rtl tb model tests/cases 2>/dev/null || find rtl tb model tests/cases -type f)
 
 .PHONY: eco-sources
@@ -101,4 +101,71 @@ $(ECO_OUT)/final.gds: $(ECO_OUT)/gds.stamp
 	tail -1 $(ECO_OUT)/gds.log
 
 eco: $(ECO_OUT)/final.def $(ECO_OUT)/final.gds
+
+# The [frozen] table of the ECO's sign-off, from its change list. A change
+# of the list must be committed.
+.PHONY: eco-frozen eco-check-clock eco-check-floorplan eco-equivalence eco-reset-state eco-scan-shift
+eco-frozen: $(ECO_OUT)/final.def
+	python3 flow/eco_frozen.py $(ECO_OUT)/eco_changes.txt signoff/sts_che_eco1.frozen.toml --start $(OUT)/final.def
+	git diff --quiet -- signoff/sts_che_eco1.frozen.toml || \
+	    { echo "signoff/sts_che_eco1.frozen.toml changed with the ECO: commit it"; exit 1; }
+
+# Our own checks on the ECO, as on 1.0: clock insertion and skew after
+# routing, floorplan and scan targets, equivalence with the patched RTL,
+# four-state reset of the patched RTL and scan shift through the new chains
+eco-check-clock: $(ECO_OUT)/final.def
+	$(OPENROAD) -python flow/check_clock.py $< --report $(ECO_OUT)/check_clock_final.txt \
+	    > $(ECO_OUT)/check_clock_final.log 2>&1; status=$$?; \
+	    grep -E '^(clk|reg_clk|check_clock):' $(ECO_OUT)/check_clock_final.log; exit $$status
+
+eco-check-floorplan: $(ECO_OUT)/final.def $(OUT)/scan.def
+	$(OPENROAD) -python flow/check_floorplan.py --floorplan $(OUT)/scan.def --placed $(ECO_OUT)/final.def
+
+ECO_HELD = $(foreach file,final.def final.v final.odb final.gds,-o $(ECO_OUT)/$(file))
+ECO_MAKE = $(MAKE) --no-print-directory OUT=$(ECO_OUT) RTL_FILES="$(ECO_RTL_FILES)" $(ECO_HELD)
+
+eco-equivalence: $(ECO_OUT)/final.def
+	$(ECO_MAKE) EQUIV_NETLIST=$(ECO_OUT)/final.v $(EQUIV_TARGET)
+
+eco-reset-state: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory BENCH_RTL="$(ECO_RTL_FILES)" RESET_STATE_BENCH=$(ECO_SRC)/tb/reset_state_tb.sv \
+	    VERIF_OUT=build/verif_eco1 reset-state
+
+# Views, hand-off set and row of release 1.1, by the 1.0 rules with the
+# ECO's folders
+ECO_VIEWS_OUT = build/views_eco1
+ECO_HANDOFF_OUT = build/handoff_eco1
+ECO_ROW_OUT = build/sts_che_row_eco1
+ECO_VIEW_MAKE = $(ECO_MAKE) VIEW_SOURCE=$(ECO_OUT)/final.def VIEWS_OUT=$(ECO_VIEWS_OUT) HANDOFF_OUT=$(ECO_HANDOFF_OUT) \
+    HANDOFF_SDC_OUT=build/handoff_sdc_eco1 ROW_OUT=$(ECO_ROW_OUT) INSERTION_OUT=build/clock_insertion_eco1 \
+    INSERTION_SPEF_DIR=$(SIGNOFF_OUT)/sts_che_eco1/parasitics
+.PHONY: eco-views eco-handoff eco-check-handoff eco-check-lef eco-clock-insertion eco-row eco-check-row eco-check-row-drc
+
+eco-views: $(ECO_OUT)/final.def
+	$(ECO_VIEW_MAKE) views
+
+eco-handoff: $(ECO_OUT)/final.def
+	$(ECO_VIEW_MAKE) handoff
+
+eco-check-handoff: $(ECO_OUT)/final.def
+	$(ECO_VIEW_MAKE) check-handoff
+
+eco-check-lef: $(ECO_OUT)/final.def
+	$(ECO_VIEW_MAKE) check-lef
+
+eco-clock-insertion: $(ECO_OUT)/final.def
+	$(ECO_VIEW_MAKE) clock-insertion
+
+eco-row: $(ECO_OUT)/final.def
+	$(ECO_VIEW_MAKE) synth-row row
+
+eco-check-row: $(ECO_OUT)/final.def
+	$(ECO_VIEW_MAKE) check-row
+
+eco-check-row-drc: $(ECO_OUT)/final.def
+	$(ECO_VIEW_MAKE) check-row-drc
+
+eco-scan-shift: $(ECO_OUT)/final.def
+	$(MAKE) --no-print-directory SCAN_NETLIST=$(ECO_OUT)/final.v SCAN_CHAIN_LIST=$(ECO_OUT)/scan_chains.txt \
+	    VERIF_OUT=build/verif_eco1 scan-shift
 endif

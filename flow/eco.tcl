@@ -146,7 +146,7 @@ proc plan_net {kind arguments} {
             set name eco1_tie_[incr ::tie_count]
             set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
             dict set ::new_instances $name $inst
-            set net [odb::dbNet_create $::block $name]
+            set net [odb::dbNet_create $::block ${name}_out]
             [$inst findITerm $pin] connect $net
             return $net
         }

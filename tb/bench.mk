@@ -98,7 +98,9 @@ endef
 
 .PHONY: reset-state scan-shift
 
-reset-state: tb/reset_state_tb.sv $(BENCH_RTL) $(BENCH_MODELS)
+RESET_STATE_BENCH ?= tb/reset_state_tb.sv
+
+reset-state: $(RESET_STATE_BENCH) $(BENCH_RTL) $(BENCH_MODELS)
 	$(call verif_run,$(call sim_rtl,reset_state_tb,$^),$(VERIF_OUT)/reset_state.log,RESET STATE)
 
 # The check fails when the netlist or the chain list is missing, so that a
