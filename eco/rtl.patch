@@ -61,15 +61,15 @@
 +  // Full-scale flag of the packet. A pass 2 write (both SRAMs at once) with
 +  // any part at 0x7FFF or 0x8000 sets it, whether or not the sum clipped.
 +  // A 16-bit part is at full scale when bits 14 to 0 all differ from bit 15.
-+  logic [7:0] part_full;
++  logic [3:0] part_full;
 +  logic       full_scale_write;
 +
-+  for (genvar p = 0; p < 4; p++) begin : g_part
++  for (genvar p = 0; p < 2; p++) begin : g_part
 +    assign part_full[p]     = &(combined_write_data0[16*p+14 -: 15] ^ {15{combined_write_data0[16*p+15]}});
-+    assign part_full[p + 4] = &(combined_write_data1[16*p+14 -: 15] ^ {15{combined_write_data1[16*p+15]}});
++    assign part_full[p + 2] = &(combined_write_data1[16*p+14 -: 15] ^ {15{combined_write_data1[16*p+15]}});
 +  end
 +
-+  assign full_scale_write = (combined_write == 2'b11) && (part_full != 8'd0);
++  assign full_scale_write = (combined_write == 2'b11) && (part_full != 4'd0);
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin

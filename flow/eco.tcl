@@ -55,10 +55,16 @@ proc is_filler {inst} {
     expr {[[$inst getMaster] getName] in $::fill_masters}
 }
 
+# Antenna diodes are no loads: they neither count to the fanout nor keep a
+# net alive.
+proc is_diode {inst} {
+    string match sg13g2_antenna* [[$inst getMaster] getName]
+}
+
 proc signal_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
+        if {![$iterm isOutputSignal] && ![is_diode [$iterm getInst]]} {
             lappend loads $iterm
         }
     }
@@ -179,6 +185,59 @@ foreach line $plan {
     touch $net
 }
 
+# Fanout: where the new loads take a 1.0 net over the limit, a copy of its
+# driver (a buffer behind a register or macro) takes the new loads.
+set fanout_limit 8
+set copies 0
+foreach name [dict keys $touched] {
+    set net [dict get $touched $name]
+    if {[$net isSpecial] || [llength [signal_loads $net]] <= $fanout_limit} {
+        continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || [dict exists $new_instances [[$driver getInst] getName]]} {
+        continue
+    }
+    set added {}
+    foreach iterm [signal_loads $net] {
+        if {[dict exists $new_instances [[$iterm getInst] getName]]} {
+            lappend added $iterm
+        }
+    }
+    if {![llength $added]} {
+        continue
+    }
+    set source [$driver getInst]
+    set copy_name eco1_copy_[incr copies]
+    set copy_net [odb::dbNet_create $block ${copy_name}_out]
+    if {[[$source getMaster] isSequential] || [[$source getMaster] isBlock]} {
+        set copy [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $copy_name]
+        [$copy findITerm A] connect $net
+        [$copy findITerm X] connect $copy_net
+    } else {
+        set copy [odb::dbInst_create $block [$source getMaster] $copy_name]
+        foreach iterm [$source getITerms] {
+            set other [$iterm getNet]
+            if {$other eq "NULL" || [$other isSpecial]} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect $copy_net
+            } else {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect $other
+                touch $other
+            }
+        }
+    }
+    foreach iterm $added {
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    touch $copy_net
+    dict set new_instances $copy_name $copy
+    puts "eco: [$net getName] had [expr {[llength [signal_loads $net]] + [llength $added]}] loads, [llength $added] moved to $copy_name"
+}
+
 # Dead gates: a cell whose outputs reach nothing goes, and so do the cells
 # that fed only it. Registers, macros and ports stay.
 set removed {}
@@ -216,6 +275,13 @@ while {[llength $queue]} {
         touch $other
         if {![$iterm isOutputSignal]} {
             lappend queue $other
+            continue
+        }
+        foreach load [$other getITerms] {
+            if {[is_diode [$load getInst]]} {
+                lappend removed [[$load getInst] getName]
+                odb::dbInst_destroy [$load getInst]
+            }
         }
     }
     lappend removed [$inst getName]
@@ -278,7 +344,6 @@ for {set round 0} {$round < 20} {incr round} {
 
 # Buffer trees: a pin that joins a buffered net takes the copy of that net
 # nearest its cell, where the tree has room under the fanout limit.
-set fanout_limit 8
 proc tree_nets {root} {
     set nets [list $root]
     set queue [list $root]
