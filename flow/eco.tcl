@@ -185,12 +185,25 @@ foreach line $plan {
     touch $net
 }
 
+proc pin_place {iterm} {
+    set box [[$iterm getInst] getBBox]
+    list [$box xCenter] [$box yCenter]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
 # Fanout: where the new loads take a 1.0 net over the limit, a copy of its
-# driver (a buffer behind a register or macro) takes the new loads.
+# driver takes the new loads. Behind a register or macro the copy is a
+# buffer, and it also takes the old loads farthest from the driver that
+# the net has over the limit. A copy's inputs are checked in turn.
 set fanout_limit 8
 set copies 0
-foreach name [dict keys $touched] {
-    set net [dict get $touched $name]
+set queue [dict values $touched]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
     if {[$net isSpecial] || [llength [signal_loads $net]] <= $fanout_limit} {
         continue
     }
@@ -199,14 +212,18 @@ foreach name [dict keys $touched] {
         continue
     }
     set added {}
+    set old {}
     foreach iterm [signal_loads $net] {
         if {[dict exists $new_instances [[$iterm getInst] getName]]} {
             lappend added $iterm
+        } else {
+            lappend old $iterm
         }
     }
     if {![llength $added]} {
         continue
     }
+    set before [llength [signal_loads $net]]
     set source [$driver getInst]
     set copy_name eco1_copy_[incr copies]
     set copy_net [odb::dbNet_create $block ${copy_name}_out]
@@ -214,6 +231,12 @@ foreach name [dict keys $touched] {
         set copy [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $copy_name]
         [$copy findITerm A] connect $net
         [$copy findITerm X] connect $copy_net
+        set origin [pin_place $driver]
+        set by_distance [lsort -real -decreasing -index 0 [lmap iterm $old {list [distance $origin [pin_place $iterm]] $iterm}]]
+        set surplus [expr {[llength $old] + 1 - $fanout_limit}]
+        foreach entry [lrange $by_distance 0 [expr {$surplus - 1}]] {
+            lappend added [lindex $entry 1]
+        }
     } else {
         set copy [odb::dbInst_create $block [$source getMaster] $copy_name]
         foreach iterm [$source getITerms] {
@@ -226,6 +249,7 @@ foreach name [dict keys $touched] {
             } else {
                 [$copy findITerm [[$iterm getMTerm] getName]] connect $other
                 touch $other
+                lappend queue $other
             }
         }
     }
@@ -235,7 +259,7 @@ foreach name [dict keys $touched] {
     }
     touch $copy_net
     dict set new_instances $copy_name $copy
-    puts "eco: [$net getName] had [expr {[llength [signal_loads $net]] + [llength $added]}] loads, [llength $added] moved to $copy_name"
+    puts "eco: [$net getName] had $before loads, [llength $added] moved to $copy_name"
 }
 
 # Dead gates: a cell whose outputs reach nothing goes, and so do the cells
@@ -298,11 +322,6 @@ puts "eco: [dict size $new_instances] cells added by the plan, [llength $removed
 
 # Target places: each new cell at the mean of the pins that it joins,
 # repeated so that cells between new cells settle between their ends
-proc pin_place {iterm} {
-    set box [[$iterm getInst] getBBox]
-    list [$box xCenter] [$box yCenter]
-}
-
 set targets {}
 foreach name [dict keys $new_instances] {
     dict set targets $name {}
@@ -371,10 +390,6 @@ proc net_place {net} {
     }
     set box [[lindex [$net getBTerms] 0] getBBox]
     list [$box xCenter] [$box yCenter]
-}
-
-proc distance {a b} {
-    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
 set moved_to_tree 0

@@ -154,11 +154,12 @@ modes = ["func"]
 reason = "register port reset pin into its two-flop release synchronizer"
 
 
-# Bounds of the ECO, from its plan and its first trial. The plan adds 118
-# gates, 3 flops and 2 tie cells and sweeps 12 dead gates. The router also
-# rebuilt the wires of neighbours of the 252 touched nets, and the trial's
-# count of rerouted nets is the bound. The command's cell figures leave
-# fill cells out.
+# Bounds of the ECO, from its plan and the first trial of that plan (run
+# record ECO of release 1.1, trial 3). The plan adds 121 gates, 3 flops, 2
+# tie cells and 3 copies of drivers that the new loads took over the
+# fanout limit, and sweeps 12 dead gates. The router also rebuilt the wires
+# of neighbours of the 261 touched nets, so the bound on rerouted nets is
+# the trial's count. The command's cell figures leave fill cells out.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -169,8 +170,8 @@ max = 12
 
 [[goal]]
 figure = "cells_added"
-max = 123
+max = 129
 
 [[goal]]
 figure = "nets_rerouted"
-max = 540
+max = 511
