@@ -8,7 +8,6 @@ OUT = build/$(DESIGN_NAME)
 include flow/settings.mk
 include tools/tools.mk
 include tb/bench.mk
-include flow/eco.mk
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(DESIGN_NAME).json"))["files"]))')
 SDC_FUNC = constraints/$(DESIGN_NAME)_func.sdc
@@ -249,7 +248,8 @@ HANDOFF_OUT = build/handoff
 ROW_CHECK_OUT = $(ROW_OUT)/check
 ROW_THREADS = 4
 RUN_ROW_LAYOUT = $(LAYOUT_TOOL) -no_init -no_splash -threads $(ROW_THREADS) -exit
-VIEW_SOURCE ?= $(OUT)/final.def
+LAYOUT_OUT ?= $(OUT)
+VIEW_SOURCE ?= $(LAYOUT_OUT)/final.def
 VIEW_CORNERS = slow typical fast
 export VIEWS_OUT
 
@@ -307,10 +307,11 @@ $(ROW_OUT)/final.gds: $(ROW_OUT)/final.def $(HANDOFF_OUT)/sts_che.gds flow/gds.p
 # The kit's DRC deck on strips across every seam and along the row's
 # edges, because the sign-off command reads the copies as black boxes
 ROW_DRC_OUT = $(ROW_OUT)/drc
+ROW_DRC_THREADS = 12
 .PHONY: check-row-drc
 check-row-drc: $(ROW_OUT)/final.gds flow/check_row_drc.py
 	rm -rf $(ROW_DRC_OUT)
-	$(PYTHON_EXE) flow/check_row_drc.py $< --out $(ROW_DRC_OUT) --threads $(ROW_THREADS)
+	$(PYTHON_EXE) flow/check_row_drc.py $< --out $(ROW_DRC_OUT) --threads $(ROW_DRC_THREADS)
 
 # Seam paths at each corner, from the views and flat from the copies'
 # netlist and parasitics, with the seam nets joined across the copies
@@ -328,10 +329,10 @@ $(ROW_CHECK_OUT)/seams_%.spef: $(VIEWS_OUT)/sts_che_%.spef flow/seam_spef.py
 	@mkdir -p $(@D)
 	python3 flow/seam_spef.py $< $@
 
-$(ROW_CHECK_OUT)/flat_%.tsv: $(VIEWS_OUT)/sts_che_%.spef $(ROW_CHECK_OUT)/seams_%.spef $(OUT)/final.v $(ROW_OUT)/synth.v \
+$(ROW_CHECK_OUT)/flat_%.tsv: $(VIEWS_OUT)/sts_che_%.spef $(ROW_CHECK_OUT)/seams_%.spef $(LAYOUT_OUT)/final.v $(ROW_OUT)/synth.v \
     $(ROW_SDC_FUNC) flow/check_row.tcl
 	@mkdir -p $(@D)
-	ROW_CORNER=$* ROW_METHOD=flat ROW_LIB_FILES="$(call corner_libs,$*)" COPY_NETLIST=$(OUT)/final.v COPY_SPEF=$< \
+	ROW_CORNER=$* ROW_METHOD=flat ROW_LIB_FILES="$(call corner_libs,$*)" COPY_NETLIST=$(LAYOUT_OUT)/final.v COPY_SPEF=$< \
 	    SEAM_SPEF=$(ROW_CHECK_OUT)/seams_$*.spef ROW_NETLIST=$(ROW_OUT)/synth.v ROW_SDC=$(ROW_SDC_FUNC) ROW_CHECK_OUT=$(ROW_CHECK_OUT) \
 	    $(RUN_ROW_LAYOUT) flow/check_row.tcl > $(ROW_CHECK_OUT)/flat_$*.log 2>&1 || \
 	    { tail -20 $(ROW_CHECK_OUT)/flat_$*.log; exit 1; }
@@ -383,10 +384,10 @@ $(HANDOFF_SDC_OUT)/handoff_%.tsv: $(HANDOFF_OUT)/SHA256SUMS flow/check_handoff_s
 INSERTION_OUT = build/clock_insertion
 INSERTION_SPEF_DIR = $(SIGNOFF_OUT)/sts_che/parasitics
 .PHONY: clock-insertion
-clock-insertion: $(OUT)/final.def $(SDC_FUNC) flow/clock_insertion.tcl
+clock-insertion: $(LAYOUT_OUT)/final.def $(SDC_FUNC) flow/clock_insertion.tcl
 	@mkdir -p $(INSERTION_OUT)
 	$(foreach corner,$(VIEW_CORNERS),INSERTION_CORNER=$(CORNER_$(corner)) INSERTION_OUT=$(INSERTION_OUT) \
-	    INSERTION_LIB_FILES="$(call corner_libs,$(corner))" INSERTION_DEF=$(OUT)/final.def \
+	    INSERTION_LIB_FILES="$(call corner_libs,$(corner))" INSERTION_DEF=$(LAYOUT_OUT)/final.def \
 	    INSERTION_SPEF=$(INSERTION_SPEF_DIR)/$(CORNER_$(corner)).spef INSERTION_SDC=$(SDC_FUNC) \
 	    $(RUN_TIMER) flow/clock_insertion.tcl > $(INSERTION_OUT)/$(CORNER_$(corner)).log 2>&1 || \
 	    { tail -20 $(INSERTION_OUT)/$(CORNER_$(corner)).log; exit 1; };)
@@ -402,11 +403,11 @@ handoff: $(HANDOFF_OUT)/SHA256SUMS
 $(HANDOFF_OUT)/sts_che.lef $(HANDOFF_OUT)/sts_che.gds: $(HANDOFF_OUT)/SHA256SUMS ;
 
 $(HANDOFF_OUT)/SHA256SUMS: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/sts_che_$(corner).lib) $(VIEWS_OUT)/sts_che.lef \
-    $(OUT)/final.gds $(OUT)/final.v $(HANDOFF_SDCS)
+    $(LAYOUT_OUT)/final.gds $(LAYOUT_OUT)/final.v $(HANDOFF_SDCS)
 	rm -rf $(HANDOFF_OUT)
 	mkdir -p $(HANDOFF_OUT)
-	cp $(OUT)/final.gds $(HANDOFF_OUT)/sts_che.gds
-	cp $(OUT)/final.v $(HANDOFF_OUT)/sts_che.v
+	cp $(LAYOUT_OUT)/final.gds $(HANDOFF_OUT)/sts_che.gds
+	cp $(LAYOUT_OUT)/final.v $(HANDOFF_OUT)/sts_che.v
 	cp $(VIEWS_OUT)/sts_che.lef $(HANDOFF_OUT)/sts_che.lef
 	$(foreach case,$(HANDOFF_CASES),cp $(HANDOFF_SDC_OUT)/sts_che_$(case).sdc \
 	    $(HANDOFF_OUT)/sts_che_$(call case_mode,$(case))_$(CORNER_$(call case_corner,$(case))).sdc;)
@@ -419,7 +420,8 @@ $(HANDOFF_OUT)/SHA256SUMS: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/sts_che
 # one fails, and the last line counts them. The views come before the
 # macro's run, whose faults check damages a copy of them.
 SIGNOFF_STEPS = layout check-floorplan equivalence power-sources reset-state scan-shift views \
-    signoff-macro clock-insertion synth-row handoff check-handoff check-lef row check-row-drc check-row signoff-row
+    signoff-macro clock-insertion synth-row handoff check-handoff check-lef row check-row-drc check-row signoff-row \
+    $(ECO_SIGNOFF_STEPS)
 
 .PHONY: power-sources signoff-macro signoff-row signoff
 
@@ -434,16 +436,25 @@ signoff-macro:
 signoff-row:
 	signoff run signoff/sts_che_row.toml --out $(SIGNOFF_OUT)/sts_che_row
 
-# Release runs of both levels. The macro must pass. The row's verdict is
-# printed, since its open items (signoff/pending) bar it from a release.
+# Release runs of all four levels, a macro and its row at a time. Both
+# macros must pass. The rows' verdicts are printed, since their open items
+# (signoff/pending) bar them from a release.
+RELEASE_PAIRS = sts_che:sts_che_row sts_che_eco1:sts_che_row_eco1
 .PHONY: release
 release:
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/sts_che_row.toml --release --out $(SIGNOFF_OUT)/release_sts_che_row \
-	    > $(SIGNOFF_OUT)/release_sts_che_row.log 2>&1 & row=$$!; \
-	signoff run signoff/sts_che.toml --release --out $(SIGNOFF_OUT)/release_sts_che > $(SIGNOFF_OUT)/release_sts_che.log 2>&1; \
-	    status=$$?; wait $$row; tail -1 $(SIGNOFF_OUT)/release_sts_che.log; tail -1 $(SIGNOFF_OUT)/release_sts_che_row.log; \
-	    exit $$status
+	@status=0; \
+	for pair in $(RELEASE_PAIRS); do \
+	    macro=$${pair%%:*}; row=$${pair##*:}; \
+	    echo "signoff run signoff/$$row.toml --release, and signoff/$$macro.toml --release"; \
+	    signoff run signoff/$$row.toml --release --out $(SIGNOFF_OUT)/release_$$row \
+	        > $(SIGNOFF_OUT)/release_$$row.log 2>&1 & row_job=$$!; \
+	    signoff run signoff/$$macro.toml --release --out $(SIGNOFF_OUT)/release_$$macro \
+	        > $(SIGNOFF_OUT)/release_$$macro.log 2>&1 || status=1; \
+	    wait $$row_job; \
+	    tail -1 $(SIGNOFF_OUT)/release_$$macro.log; tail -1 $(SIGNOFF_OUT)/release_$$row.log; \
+	done; \
+	exit $$status
 
 signoff:
 	@passed=0; failed=0; \
@@ -454,3 +465,6 @@ signoff:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Release 1.1, the ECO on the 1.0 layout
+include flow/eco.mk

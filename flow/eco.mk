@@ -153,7 +153,7 @@ eco-reset-state: $(ECO_SRC)/applied
 # ECO's folders
 ECO_VIEWS_OUT = build/views_eco1
 ECO_HANDOFF_OUT = build/handoff_eco1
-ECO_VIEW_MAKE = $(ECO_MAKE) VIEW_SOURCE=$(ECO_OUT)/final.def VIEWS_OUT=$(ECO_VIEWS_OUT) HANDOFF_OUT=$(ECO_HANDOFF_OUT) \
+ECO_VIEW_MAKE = $(MAKE) --no-print-directory LAYOUT_OUT=$(ECO_OUT) VIEWS_OUT=$(ECO_VIEWS_OUT) HANDOFF_OUT=$(ECO_HANDOFF_OUT) \
     ROW_RTL_FILES="$(ECO_ROW_RTL_FILES)" \
     HANDOFF_SDC_OUT=build/handoff_sdc_eco1 ROW_OUT=$(ECO_ROW_OUT) INSERTION_OUT=build/clock_insertion_eco1 \
     INSERTION_SPEF_DIR=$(SIGNOFF_OUT)/sts_che_eco1/parasitics
@@ -187,3 +187,19 @@ eco-scan-shift: $(ECO_OUT)/final.def
 	$(MAKE) --no-print-directory SCAN_NETLIST=$(ECO_OUT)/final.v SCAN_CHAIN_LIST=$(ECO_OUT)/scan_chains.txt \
 	    VERIF_OUT=build/verif_eco1 scan-shift
 endif
+
+# Sign-off of the ECO levels, after the 1.0 levels in make signoff
+.PHONY: signoff-eco signoff-row-eco compare-lef
+ECO_SIGNOFF_STEPS = check-start eco eco-frozen eco-check-clock eco-check-floorplan eco-equivalence eco-reset-state \
+    eco-scan-shift bench-eco eco-views signoff-eco eco-clock-insertion eco-handoff eco-check-handoff eco-check-lef \
+    compare-lef eco-row eco-check-row-drc eco-check-row signoff-row-eco
+
+signoff-eco:
+	signoff run signoff/sts_che_eco1.toml --out $(SIGNOFF_OUT)/sts_che_eco1
+
+signoff-row-eco:
+	signoff run signoff/sts_che_row_eco1.toml --out $(SIGNOFF_OUT)/sts_che_row_eco1
+
+# The 1.1 LEF against the 1.0 one of the same run
+compare-lef: $(HANDOFF_OUT)/sts_che.lef $(ECO_HANDOFF_OUT)/sts_che.lef flow/compare_lef.py
+	python3 flow/compare_lef.py $(HANDOFF_OUT)/sts_che.lef $(ECO_HANDOFF_OUT)/sts_che.lef
