@@ -203,3 +203,11 @@ signoff-row-eco:
 # The 1.1 LEF against the 1.0 one of the same run
 compare-lef: $(HANDOFF_OUT)/sts_che.lef $(ECO_HANDOFF_OUT)/sts_che.lef flow/compare_lef.py
 	python3 flow/compare_lef.py $(HANDOFF_OUT)/sts_che.lef $(ECO_HANDOFF_OUT)/sts_che.lef
+
+# Where the ECO's cells lie: the SRAMs and the new cells alone
+.PHONY: picture-eco
+picture-eco: runs/sts_che_eco1_cells.png
+
+runs/sts_che_eco1_cells.png: $(ECO_OUT)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_ONLY='eco1_* u_readout.slot_full_scale* u_tracking.full_scale*' \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(ECO_OUT)/picture.log 2>&1
