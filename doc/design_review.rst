@@ -87,3 +87,40 @@ R5   serious  A third finished packet overwrites the slot      The streaming slo
 R6   serious  Nothing marks the end of an STS shorter than     Register ``SEGMENTS`` (1 to 64), sampled at      ``drift`` (S = 32),
               64 segments.                                     packet sync; segment S's update ends the STS.    ``edges``
 ==== ======== ================================================ ================================================ ==========================
+
+Release 1.1 ECO plan
+--------------------
+
+The plan of the release 1.1 ECO (the full-scale flag and the new ID, made
+on the routed 1.0 layout) was read against the RTL before the edit. The
+cases below are the ones it found, with what the plan does now.
+
+==== ======== ================================================ ================================================ ==========================
+Case Severity Failing case                                     Fix, or reason for none                          Covered by
+==== ======== ================================================ ================================================ ==========================
+C1   serious  Boundary cases placed in a first segment can     The old value is 0 and the rounded term is at    ``full_scale`` (packets 0
+              never reach full scale, so the tests would       most 2,892, so the cases sit in segments 18 and  to 8 in later segments;
+              show nothing.                                    19 of 20-segment packets; a first segment is     9 and 10 first segments
+                                                               only checked to leave bit 4 at 0.                at their largest); model
+                                                                                                                tests
+C2   serious  The ECO cannot show that it starts from the 1.0  The SHA-256 of the rebuilt 1.0 DEF and GDS is    ``make check-start``
+              layout without a reference for the rebuilt DEF.  committed (GDS written without timestamps), and
+                                                               every ECO run compares first.
+C3   minor    Bounds on rerouted nets and fillers taken from   The router also rebuilds neighbours' wires, so   goals of ``sts_che_eco1``
+              the patch alone are too tight.                   the bounds come from the plan's counted trial    (run record ECO of
+                                                               (511 nets); fill is counted in the ECO's own     release 1.1, trial 3)
+                                                               summary, since the command counts none.
+C4   minor    Removed cells and new flops fail [frozen]        They are listed under ``except``, generated      sign-off, frozen
+              placement and clock_tree.                        from the ECO's change list, which make holds to
+                                                               the committed table.
+C5   minor    ``make check-lef`` compares a LEF with its own   ``make compare-lef`` compares the 1.1 LEF with   ``make compare-lef``
+              GDS, not with the previous release's LEF.        the 1.0 LEF of the same run (size, pins,
+                                                               antenna figures, obstructions, bytes).
+C6   minor    A packet sync right after a compute reset does   The reset clears ``CONTROL.enable``, so that     ``full_scale_syncs``
+              not start a packet, so a test that expects its   sync is ignored; the test checks that outcome
+              frame fails.                                     and bit 4 of the first packet after enable is
+                                                               written again.
+C7   minor    A packet sync during the integrity pass comes    The frame carries the flag of all S segments,    ``full_scale_syncs``
+              after pass 2 of every segment, so the frame      whatever the number checked (interface,
+              cannot carry a partial flag.                     Requests that meet).
+==== ======== ================================================ ================================================ ==========================

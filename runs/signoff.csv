@@ -13,6 +13,20 @@ sts_che,setup_slack_ns,0.79803
 sts_che,synth_cells,27938
 sts_che,timed_endpoints,25806
 sts_che,wire_length_um,2.81428e+06
+sts_che_eco1,bench_segment_update_cycles,109
+sts_che_eco1,cell_area_um2,645834
+sts_che_eco1,core_area_um2,2.55404e+06
+sts_che_eco1,die_area_um2,2.62294e+06
+sts_che_eco1,excepted_endpoints,1436
+sts_che_eco1,exceptions,28
+sts_che_eco1,hold_slack_ns,0.044266
+sts_che_eco1,max_delays_ns,54.053
+sts_che_eco1,period_ns,8.012
+sts_che_eco1,power_mw,32.3082
+sts_che_eco1,setup_slack_ns,0.737324
+sts_che_eco1,synth_cells,27910
+sts_che_eco1,timed_endpoints,25820
+sts_che_eco1,wire_length_um,2.82004e+06
 sts_che_row,cell_area_um2,0
 sts_che_row,core_area_um2,1.04917e+07
 sts_che_row,die_area_um2,1.04917e+07
@@ -26,3 +40,16 @@ sts_che_row,setup_slack_ns,-0.520072
 sts_che_row,synth_cells,0
 sts_che_row,timed_endpoints,3112
 sts_che_row,wire_length_um,826.08
+sts_che_row_eco1,cell_area_um2,0
+sts_che_row_eco1,core_area_um2,1.04917e+07
+sts_che_row_eco1,die_area_um2,1.04917e+07
+sts_che_row_eco1,excepted_endpoints,32
+sts_che_row_eco1,exceptions,12
+sts_che_row_eco1,hold_slack_ns,-1.58065
+sts_che_row_eco1,max_delays_ns,54.053
+sts_che_row_eco1,period_ns,8.012
+sts_che_row_eco1,power_mw,129.233
+sts_che_row_eco1,setup_slack_ns,-0.520349
+sts_che_row_eco1,synth_cells,0
+sts_che_row_eco1,timed_endpoints,3112
+sts_che_row_eco1,wire_length_um,826.08
