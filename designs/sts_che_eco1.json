@@ -66,7 +66,10 @@
       "+test=reset_register",
       "+test=registers",
       "+test=bist",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=full_scale",
+      "+test=full_scale_syncs",
+      "+test=full_scale_slots"
     ]
   },
   "spec": "doc/specification.rst",
