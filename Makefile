@@ -227,7 +227,8 @@ signoff-early-row: $(ROW_OUT)/synth.v
 	signoff run signoff/sts_che_row.toml --early $(ROW_OUT)/synth.v --out $(SIGNOFF_OUT)/early_sts_che_row
 
 # Every CI check runs even when an earlier one fails; the last line counts them.
-CI_CHECKS = model-check signoff-function signoff-function-row ci-flow signoff-early signoff-early-row
+CI_CHECKS = model-check signoff-function signoff-function-row ci-flow signoff-early signoff-early-row \
+    signoff-function-eco signoff-function-row-eco signoff-early-eco signoff-early-row-eco
 
 ci:
 	@passed=0; failed=0; \
