@@ -844,3 +844,43 @@ A ``clk`` chain passes through flops behind different clock gates. We
 put no lockup latch at those steps, because every gated clock is a branch
 of the one ``clk`` tree and hold on each step is repaired in the layout
 like any other path. The chains never mix ``clk`` and ``reg_clk``.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the routed layout of release 1.0. It adds the
+full-scale flag in header bit 4 and reads 0x43484502 from ``ID``
+(interface description, Result frame and Registers). The outline, the
+pins and their order, the floorplan, the power grid, the clock tree and
+the place of every 1.0 cell are kept. 129 cells are added on sites that
+fillers gave up, 12 gates that nothing read any more are removed, and the
+touched nets are routed again (run record ECO of release 1.1).
+
+``make signoff`` builds the 1.1 hand-off set in ``build/handoff_eco1/``,
+with the same file names as the 1.0 set and its own ``SHA256SUMS``. A chip
+that places 1.0 copies can take the 1.1 set in their place without moving
+anything: ``make compare-lef`` finds the two LEFs equal in size, pins and
+obstructions. The files are not byte-identical, because the antenna
+figures of ``scan_en`` follow the rerouted scan enable tree. The GDS,
+netlist, Liberty and SPEF differ from 1.0 where the new cells and wires
+are.
+
+The clock arrivals move by at most 1 ps. Mean register arrival with the
+sign-off command's parasitics, as in section Insertion at each corner:
+
+============================== =========== =========== ===========
+Mean arrival, 1.1 (ns)         slow        typical     fast
+============================== =========== =========== ===========
+``clk``                        2.074       1.324       0.892
+``reg_clk``                    0.444       0.279       0.188
+============================== =========== =========== ===========
+
+After routing our own check measures a ``clk`` insertion of 1.816 to
+2.218 ns over 5,716 sinks and a skew of 0.402 ns at the slow corner, the
+limit being 2.7 ns and 0.6 ns. The hand-off constraints of 1.1 agree with
+the layout's own timing within 0.1 ps on every clock and port group in
+both modes at the three corners (``make eco-check-handoff``), and the
+1.1 LEF with its GDS (``make eco-check-lef``, 1,572 pin shapes). The row
+of four 1.1 copies is built from the 1.1 LEF and GDS alone, and its seam
+paths agree between views and flat timing within 11.5 ps at every corner
+(``make eco-check-row``).

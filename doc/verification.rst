@@ -637,6 +637,98 @@ with one pin moved by 5 nm, one obstruction narrowed, a wrong size, an
 unknown statement, and on a GDS with a pin label renamed and a stray Metal4
 square.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the full-scale flag (header bit 4) and raises the ID to
+0x43484502. Its bench is the 1.0 bench with the patch ``eco/tb.patch``,
+written from the specification without the RTL patch, and make applies it
+to a copy with the RTL and model patches (``make eco-sources``). The 1.0
+bench, vectors and model stay as they are and keep passing on the 1.0 RTL.
+The patched bench reads the vectors that the patched model writes into
+the copy, and it runs at LAGS = 64 only, as the 1.0 bench does.
+
+Every run of the patched bench checks bit 4 of every frame against the
+model's header, cut and lossy frames included, and checks that a frame
+with a final tap at 0x7FFF or 0x8000 carries the bit, since pass 2 of the
+last segment writes every final tap. The ID tests expect 0x43484502, and
+``reset_compute`` also reads the ID right after a compute reset. Three runs
+are new:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Run
+     - Checks
+     - Covers
+   * - ``full_scale``
+     - Eleven packets of 20 segments, each named by its main hit:
+       clipped to 0x7FFF and to 0x8000 on I and on Q, at taps 0, 30, 33
+       and 63 in the last segment, at taps 63 and 0 in segment 18 with the
+       tap below full scale again at the end, taps landing exactly on
+       0x7FFF (tap 17) and 0x8000 (tap 46) without clipping, all with bit
+       4 at 1. Taps 0 and 63 ending at 0x7FFE and 0x8001 on both parts,
+       and two first segments at their largest taps (every lag sum at
+       2047 and -2048), with bit 4 at 0. Then three packets of two
+       segments whose integrity result words hold a half at 0x7FFF or
+       0x8000, with bit 4 at 0.
+     - Specification: Pass 2, Result slots. Review C1.
+   * - ``full_scale_syncs``
+     - A clipped packet dropped by a packet sync after its clip was written
+       (no frame, one more dropped packet, the next frame at 0). Packet
+       syncs in the integrity pass at N = 0 and N = 19 after a clip in the
+       last segment and in segment 18 (the cut frame at 1, the next at 0).
+       A compute reset with a flagged frame on offer and a clipped packet
+       running: the packet sync after it is ignored (no frame, ``STATUS``
+       and ``COUNTS`` 0), the ID reads 0x43484502, and after ``enable`` is
+       written again the first packet is number 0 with bit 4 at 0, and a
+       clipped one after it at 1.
+     - Interface: Requests that meet. Review C6, C7.
+   * - ``full_scale_slots``
+     - Two finished frames with different flags waiting in the two slots
+       through a stall, either way round, each read out with its own bit.
+       A third packet replacing a waiting frame, both ways round: the frame
+       sent carries the replacement's bit and the overrun bit. ``bist_en``
+       with a frame at 0 on offer and a flagged one waiting (the aborted
+       frame word exact, the waiting frame never seen, the next packet at
+       0), and ``bist_en`` during a flagged frame (its words before the
+       abort carry the bit, the aborted frame word does not).
+     - Interface: Requests that meet.
+
+On the patched RTL the sign-off run of ``sts_che_eco1`` passes design,
+bench (11 runs), coverage (99.29% of lines and 98.67% of branches, with
+the same uncovered points as at 1.0, so the new logic is covered) and
+mutants (29 of 30, 19 of 20, the survivors of 1.0). The mutant draw comes
+from each expression's own text and fell nowhere in the new flag logic, so
+the mutant figures say nothing about it. The patched bench fails on the
+1.0 RTL in its three ID tests and all three new runs.
+
+The row bench is patched for the new ID and reads the 1.1 row vectors
+(``eco/row_tb.patch``). It compares the whole header of every frame with
+the vectors, but the row case reaches no full-scale tap, so in the row
+bit 4 is only seen to stay 0.
+
+Our own checks run on the ECO as on 1.0, each with its fault
+(``signoff/sts_che_eco1.faults.toml``): insertion and skew after routing
+(the ECO builds no tree, so the tree fault is planted after routing only),
+floorplan and scan targets on the ECO's layout, the views, the scan shift
+through the ECO's chains (chain 2 now 817 flops) and the four-state reset
+of the patched RTL, whose bench expects the new ID (``eco/reset_state.patch``).
+``make check-start`` failed once with one digit of the recorded 1.0
+checksum changed, ``make eco-frozen`` failed when the ECO's change list no
+longer matched the committed [frozen] table, and ``make compare-lef``
+failed on a copy of the 1.1 LEF with one pin shape of ``clk`` moved.
+
+Weaknesses found while writing the bench: the model's case
+``full_scale_syncs`` drops its first packet 60 cycles into segment 19,
+before pass 2 of segment 18 has written its clip, so the bench repeats the
+drop 40 cycles after that write. The new runs count on S = 20 and on the
+packet order of the three new cases, so a regenerated case fails them
+loudly. An ignored packet sync (``enable`` at 0) during a flagged packet is
+not run; the specification settles it, since only an accepted sync clears
+the flag.
+
 Running
 -------
 

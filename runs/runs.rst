@@ -34,6 +34,11 @@ Register bus held on reg_clk, hold at both corners (6) sign-off  +0.798(4) 0    
 Row sign-off with routed joints (7)                    sign-off  -0.520    \-       -1.580    0        0     \-
 Release 1.0, macro (8)                                 sign-off  +0.798(4) 0        +0.044    0        0     1.438
 Release 1.0, row (8)                                   sign-off  -0.520    \-       -1.580    0        0     \-
+ECO of release 1.1, trial 1 (9)                        sign-off  +0.797(4) 0        +0.044    0        0     1.439
+ECO of release 1.1, trial 2 (9)                        route     +0.775    0        +0.078(5) 0        0     \-
+ECO of release 1.1, trial 3 (9)                        route     +0.775    0        +0.078(5) 0        0     1.439
+ECO of release 1.1, trial 3, macro (9)                 sign-off  +0.737(4) 0        +0.044    0        0     1.439
+ECO of release 1.1, trial 3, row (9)                   sign-off  -0.520    \-       -1.581    0        0     \-
 ====================================================== ========= ========= ======== ========= ======== ===== =====
 
 (1) The synthesis estimate of the layout, not a timed placement.
@@ -63,6 +68,16 @@ seams found 0 as well.
 (8) From a fresh clone of ``bd26769`` with an empty build folder, by
 ``make signoff`` and ``make release`` (record Release 1.0). The macro
 passes both runs, and the row stays open on the port items of (7).
+
+(9) The ECO on the routed 1.0 layout (record ECO of release 1.1). Trial
+1 failed the command's fanout limit and left our own equivalence
+undecided on a fault of the RTL patch, trial 2 failed the fanout limit on
+another net, and trial 3 passed. The route rows are the ECO's own timing
+after extraction at the slow and fast corners. Trial 1's sign-off run read
+files that trial 3 had partly replaced before it ended, so only its
+timing, frozen, equiv and electrical items, read first, count. The macro
+row of trial 3 is its full run, SIGNOFF PASS, and the row of four trial 3
+copies stays open on the port items of (7).
 
 These times on 8 threads are from a full run from a clean build folder up
 to the repaired placement, at the time of the early sign-off check of the
