@@ -69,7 +69,8 @@
       "+test=backpressure",
       "+test=full_scale",
       "+test=full_scale_syncs",
-      "+test=full_scale_slots"
+      "+test=full_scale_slots",
+      "+test=full_scale_near"
     ]
   },
   "spec": "doc/specification.rst",

@@ -155,7 +155,7 @@
          estimator.finish()
          estimators.append(estimator)
      return estimators
-@@ -321,6 +326,320 @@
+@@ -321,6 +326,396 @@
      return stimulus, registers, estimators
  
  
@@ -169,7 +169,7 @@
 +TOP = 32767
 +BOTTOM = -32768
 +PARTS = ("in-phase", "quadrature")
-+KINDS = {"clipped": 1, "exact": 2, "below": 3, "first": 4, "final": 5}
++KINDS = {"clipped": 1, "exact": 2, "below": 3, "first": 4, "final": 5, "near": 6}
 +NOTES_FORMAT = (
 +    "// [47:40] packet, [39:32] segment, [31:24] tap, [23:20] part (0 in-phase,",
 +    "// 1 quadrature), [19:16] kind, [15:0] value that pass 2 writes. Kinds: 1 clipped",
@@ -473,10 +473,86 @@
 +    return stimulus, registers, estimators
 +
 +
++# Parts one bit away from full scale. Each lane is a tap part that packet n
++# drives to its base value with bit 2n + offset inverted, from 0 over 19
++# segments, and holds there through the last segment. So every value is
++# written twice, into a copy of the combined CIR and into the result slot.
++# Lanes cover even and odd taps in both parts, one tap a family and part.
++NEAR_LANES = (
++    (0, 0, TOP, 0), (42, 0, TOP, 1), (20, 0, BOTTOM, 0), (62, 0, BOTTOM, 1),
++    (25, 0, TOP, 0), (51, 0, TOP, 1), (13, 0, BOTTOM, 0), (63, 0, BOTTOM, 1),
++    (32, 1, BOTTOM, 0), (2, 1, BOTTOM, 1), (52, 1, TOP, 0), (30, 1, TOP, 1),
++    (1, 1, BOTTOM, 0), (35, 1, BOTTOM, 1), (61, 1, TOP, 0), (23, 1, TOP, 1),
++)
++NEAR_BITS = 15
++NEAR_PACKETS = (NEAR_BITS + 1) // 2
++
++
++def near_value(full, bit):
++    """full (TOP or BOTTOM) with one bit inverted, as a signed value."""
++    return full - (1 << bit) if full == TOP else full + (1 << bit)
++
++
++def near_notes(estimator, plans):
++    """Checks that no part of any segment reaches full scale and that every lane
++    holds its value in the last two segments, and lists those writes."""
++    lines = [f"// packet {number}: {plan['about']}" for number, plan in enumerate(plans)]
++    lines.append("// Kind 6 is a part one bit away from full scale, 0x7FFF or 0x8000 with one "
++                 "of bits 0 to 14 inverted.")
++    for number, (packet, plan) in enumerate(zip(estimator.packets, plans)):
++        assert packet.number == number
++        assert all(record["rho"] == 0 for record in packet.records)
++        sums = pass_two_sums(packet)
++        assert len(sums) == packet.segments
++        assert not any(model.sat16(total) in (TOP, BOTTOM)
++                       for segment in sums for pair in segment for total in pair)
++
++        for tap, part, terms in plan["drives"]:
++            value = planned(terms)[-1]
++            full = TOP if value > 0 else BOTTOM
++            bit = abs(full - value).bit_length() - 1
++            assert value == near_value(full, bit)
++            for s in (packet.segments - 2, packet.segments - 1):
++                assert sums[s][tap][part] == value
++                lines.append(note_line(number, s, tap, part, "near", value,
++                                       f"tap {tap} {PARTS[part]} at 0x{value & 0xFFFF:04X}, "
++                                       f"bit {bit} inverted"))
++
++    assert len(estimator.frames) == len(plans)
++    for frame in estimator.frames:
++        assert not frame.words[0] >> 4 & 1
++    return lines
++
++
++def full_scale_near():
++    segments = FULL_SCALE_SEGMENTS
++    plans = []
++    for number in range(NEAR_PACKETS):
++        drives = []
++        for tap, part, full, offset in NEAR_LANES:
++            bit = 2 * number + offset
++            if bit < NEAR_BITS:
++                drives.append((tap, part, terms_to(near_value(full, bit), segments - 1) + [0]))
++        bits = [bit for bit in (2 * number, 2 * number + 1) if bit < NEAR_BITS]
++        plans.append({"drives": drives,
++                      "about": f"{'bits' if len(bits) > 1 else 'bit'} "
++                               f"{' and '.join(map(str, bits))} of 0x7FFF and 0x8000 "
++                               f"inverted on {len(drives)} parts, bit 4 stays 0"})
++    idle = model.complete_after(segments) + 40
++    origins = [40]
++    for _ in plans[1:]:
++        origins.append(last_sample(origins[-1], segments) + idle)
++    cycles = stimulus_end(last_sample(origins[-1], segments), segments)
++    stimulus, registers = aimed_packets(plans, origins, segments, cycles, 0xF5C3)
++    estimators = run_model(stimulus, registers)
++    stimulus.notes = near_notes(estimators[0], plans)
++    return stimulus, registers, estimators
++
++
  # Files
  
  def write_lines(path, lines):
-@@ -358,13 +677,22 @@
+@@ -358,13 +753,23 @@
          words += len(lines)
          suffix = str(copy) if copies > 1 else ""
          write_lines(CASES / f"{name}.frames{suffix}", lines + ["F" * 9])
@@ -496,13 +572,14 @@
 -                        ("edges", edges), ("row", row)):
 +                        ("edges", edges), ("row", row), ("full_scale", full_scale),
 +                        ("full_scale_syncs", full_scale_syncs),
-+                        ("full_scale_slots", full_scale_slots)):
++                        ("full_scale_slots", full_scale_slots),
++                        ("full_scale_near", full_scale_near)):
          stimulus, registers, estimators = build()
          words = write_case(name, stimulus, registers, estimators)
          packets = len(estimators[0].packets)
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -170,3 +170,166 @@
+@@ -170,3 +170,206 @@
      assert words == expected
      counts = model.read_hex_lines(stem + ".counts")[0][0]
      assert estimator.counts() == counts
@@ -660,8 +737,48 @@
 +    assert estimator.lost == 1
 +
 +
++def test_one_bit_off_full_scale():
++    for bit in range(15):
++        for part in (0x7FFF ^ 1 << bit, 0x8000 ^ 1 << bit):
++            value = part - 0x10000 if part & 0x8000 else part
++            assert not model.reaches_full_scale([(value, 0), (0, value)])
++    assert model.reaches_full_scale([(0, 32767)])
++    assert model.reaches_full_scale([(-32768, 0)])
++
++
++def test_near_full_scale_case():
++    # Every part of even and odd taps gets both values for each bit in some
++    # frame, no part of any frame is at full scale, and bit 4 stays 0.
++    stem = str(CASES / "full_scale_near")
++    words = [value for value, _ in model.read_hex_lines(stem + ".frames")][:-1]
++    seen = {(odd, part): set() for odd in (0, 1) for part in (0, 1)}
++    frames = 0
++    start = 0
++    while start < len(words):
++        header = words[start] & 0xFFFFFFFF
++        checked = header >> 8 & 0x7F
++        assert not header >> 4 & 1
++        for tap in range(model.LAGS):
++            word = words[start + 1 + tap] & 0xFFFFFFFF
++            for part in (0, 1):
++                value = word >> 16 * part & 0xFFFF
++                assert value not in (0x7FFF, 0x8000)
++                seen[tap % 2, part].add(value)
++        start += 1 + model.LAGS + checked
++        frames += 1
++    assert start == len(words) and frames == 8
++    for values in seen.values():
++        for bit in range(15):
++            assert 0x7FFF ^ 1 << bit in values and 0x8000 ^ 1 << bit in values, bit
++
++    hits = [value for value, _ in model.read_hex_lines(stem + ".hits")][:-1]
++    assert len(hits) == 2 * 4 * 2 * 15
++    assert {hit >> 16 & 0xF for hit in hits} == {6}
++    assert {hit >> 32 & 0xFF for hit in hits} == {18, 19}
++
++
 +def test_full_scale_cases_reproduce():
-+    for name in ("full_scale", "full_scale_syncs", "full_scale_slots"):
++    for name in ("full_scale", "full_scale_syncs", "full_scale_slots", "full_scale_near"):
 +        stem = str(CASES / name)
 +        estimator, = model.run_files(stem)
 +        expected = [value for value, _ in model.read_hex_lines(stem + ".frames")][:-1]

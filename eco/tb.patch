@@ -275,7 +275,7 @@
      ready_stop_at = words_taken + 11;
      play_stim();
      waited = 0;
-@@ -1807,6 +1868,500 @@
+@@ -1807,6 +1868,584 @@
      check_packet_number(packets + 4, "after the frame stalled in slot 1");
    endtask
  
@@ -773,20 +773,105 @@
 +    check_packet_number(packets + 1, "after the full-scale slot tests");
 +  endtask
 +
++  // Case full_scale_near: tap parts one bit away from full scale, which leave bit 4 at 0. A lane
++  // is a tap part with its bit offset and base value. Packet n drives every lane to its base
++  // value with bit 2n + offset inverted, and pass 2 writes that value in segments 18 and 19 of
++  // the packet's 20, into a copy of the combined CIR and into the result slot. Packet 7 drives
++  // the lanes of bit 14 only. No part of any segment is at 7FFF or 8000.
++  localparam int NearPackets = 8;
++  localparam int NearLanes = 16;
++  localparam int NearValues = 2 * 15 * 4;
++  localparam logic [31:0] NearLane [NearLanes] = '{
++    32'h00_0_0_7FFF, 32'h2A_0_1_7FFF, 32'h14_0_0_8000, 32'h3E_0_1_8000,  // in-phase of taps 0, 42, 20, 62
++    32'h19_0_0_7FFF, 32'h33_0_1_7FFF, 32'h0D_0_0_8000, 32'h3F_0_1_8000,  // in-phase of taps 25, 51, 13, 63
++    32'h20_1_0_8000, 32'h02_1_1_8000, 32'h34_1_0_7FFF, 32'h1E_1_1_7FFF,  // quadrature of taps 32, 2, 52, 30
++    32'h01_1_0_8000, 32'h23_1_1_8000, 32'h3D_1_0_7FFF, 32'h17_1_1_7FFF   // quadrature of taps 1, 35, 61, 23
++  };
++
++  task automatic test_full_scale_near();
++    logic [47:0] hits [256];
++    logic [47:0] entry;
++    logic [15:0] want;
++    logic [15:0] part;
++    int hit_total;
++    int named;
++    int flipped;
++    int base;
++    int last;
++    int tap;
++    bit quadrature;
++    bit found;
++
++    load_case("full_scale_near");
++    if (stim_packet_syncs != NearPackets || frame_total != NearPackets)
++      fail($sformatf("case full_scale_near has %0d packets and %0d frames, expected %0d of each", stim_packet_syncs,
++                     frame_total, NearPackets));
++    foreach (hits[i])
++      hits[i] = '1;
++    if (!file_exists({CaseDir, "full_scale_near.hits"}))
++      fail("case full_scale_near has no .hits file");
++    else
++      $readmemh({CaseDir, "full_scale_near.hits"}, hits);
++    hit_total = 0;
++    while (hit_total < 256 && hits[hit_total] != {48{1'b1}})
++      hit_total++;
++
++    // Every named value is in its packet's frame and listed for the last two segments, and the
++    // list holds nothing else.
++    named = 0;
++    for (int p = 0; p < NearPackets && p < frame_total; p++) begin
++      base = frame_start[frame_of(p)];
++      last = int'(frame_file[base][22:16]) - 1;
++      if (frame_file[base][4] !== 1'b0)
++        fail($sformatf("case full_scale_near: packet %0d frame header %08h, expected bit 4 at 0", p,
++                       frame_file[base][31:0]));
++      for (int lane = 0; lane < NearLanes; lane++) begin
++        flipped = 2 * p + int'(NearLane[lane][16]);
++        if (flipped > 14)
++          continue;
++        tap = int'(NearLane[lane][31:24]);
++        quadrature = NearLane[lane][20];
++        want = NearLane[lane][15:0] ^ (16'd1 << flipped);
++        part = frame_file[base + 1 + tap][16 * quadrature +: 16];
++        if (part !== want)
++          fail($sformatf("case full_scale_near: packet %0d has %04h in tap %0d %s, expected %04h", p, part, tap,
++                         sram_rules::pick(quadrature, "quadrature", "in-phase"), want));
++        for (int segment = last - 1; segment <= last; segment++) begin
++          entry = {8'(p), 8'(segment), 8'(tap), 4'(quadrature), 4'h6, want};
++          found = 1'b0;
++          for (int i = 0; i < hit_total; i++)
++            found = found | (hits[i] == entry);
++          if (!found)
++            fail($sformatf("case full_scale_near does not list the write %012h", entry));
++        end
++        named++;
++      end
++    end
++    if (named != NearValues || hit_total != 2 * NearValues)
++      fail($sformatf("case full_scale_near: %0d values named and %0d writes listed, expected %0d and %0d", named,
++                     hit_total, NearValues, 2 * NearValues));
++
++    rx_headers.delete();
++    run_case("full_scale_near", 60000);
++    expect_flags(NearPackets, 16'b0, "parts one bit away from full scale");
++    $display("%0d values one bit away from full scale, each in its frame with bit 4 at 0", named);
++  endtask
++
    initial begin
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -1822,6 +2377,9 @@
+@@ -1822,6 +2461,10 @@
        "registers": test_registers();
        "bist": test_bist();
        "backpressure": test_backpressure();
 +      "full_scale": test_full_scale();
 +      "full_scale_syncs": test_full_scale_syncs();
 +      "full_scale_slots": test_full_scale_slots();
++      "full_scale_near": test_full_scale_near();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -1844,6 +2402,7 @@
+@@ -1844,6 +2487,7 @@
      end
      $display("SRAM counts held: %0d segment updates, %0d integrity passes, %0d frames", updates_counted, passes_counted,
               frames_counted);
