@@ -652,8 +652,8 @@ Every run of the patched bench checks bit 4 of every frame against the
 model's header, cut and lossy frames included, and checks that a frame
 with a final tap at 0x7FFF or 0x8000 carries the bit, since pass 2 of the
 last segment writes every final tap. The ID tests expect 0x43484502, and
-``reset_compute`` also reads the ID right after a compute reset. Three runs
-are new:
+``reset_compute`` also reads the ID right after a compute reset. Four runs
+are new, so the bench has twelve:
 
 .. list-table::
    :header-rows: 1
@@ -695,14 +695,51 @@ are new:
        0), and ``bist_en`` during a flagged frame (its words before the
        abort carry the bit, the aborted frame word does not).
      - Interface: Requests that meet.
+   * - ``full_scale_near``
+     - Eight packets of 20 segments in which 16 taps climb to a part one
+       bit away from full scale: 0x7FFF and 0x8000 with each of bits 0 to
+       14 inverted, on I and Q of even and odd taps (120 values, each
+       written in segments 18 and 19), no part ever at full scale, and
+       bit 4 at 0 in every frame. The bench names each value and checks
+       that it is in its packet's frame.
+     - Specification: Pass 2. Mutants of the flag compare (seed 3 draw).
 
 On the patched RTL the sign-off run of ``sts_che_eco1`` passes design,
-bench (11 runs), coverage (99.29% of lines and 98.67% of branches, with
+bench (12 runs), coverage (99.29% of lines and 98.67% of branches, with
 the same uncovered points as at 1.0, so the new logic is covered) and
-mutants (29 of 30, 19 of 20, the survivors of 1.0). The mutant draw comes
-from each expression's own text and fell nowhere in the new flag logic, so
-the mutant figures say nothing about it. The patched bench fails on the
-1.0 RTL in its three ID tests and all three new runs.
+mutants (29 of 30, 19 of 20, the survivors of 1.0). The command's draw
+comes from each expression's own text and falls nowhere in the new flag
+logic, so we ran three more draws (``--seed``) on the patched RTL. The
+draw of seed 3 held a survivor in the new compare (one bit of a part's
+comparison stuck, so that a part one bit away from full scale would set
+the flag), which ``full_scale_near`` now catches. Every draw passes the
+bars:
+
+=========== ========== ========== ===================================================
+Draw        All        Control    Survivors
+=========== ========== ========== ===================================================
+default     29 of 30   19 of 20   the two of 1.0 (section Mutant survivors)
+seed 2      26 of 30   19 of 20   ``u_reg_clk_reset_sync.meta`` never reset,
+                                  ``!sram_quiet`` stuck at 1 in ``u_bist.read1``,
+                                  ``u_tracking.issue_pass`` never reset, the
+                                  ``discard_slot`` compare inverted in the slot
+                                  state, a ``COUNTS`` clear field compare stuck at 1
+seed 3      29 of 30   19 of 20   ``u_integrity.final_segment[5]`` inverted, a bit of
+                                  ``echo_count`` stuck (the flag compare's
+                                  survivor is caught since ``full_scale_near``)
+seed 4      28 of 30   15 of 20   ``u_control.segment_index[1]`` inverted, the
+                                  ``test_mode`` bypass of the compute reset
+                                  synchronizer, ``older_ready`` stuck at 0 in the
+                                  slot choice, ``collect_next`` stuck at 1,
+                                  ``tracking_busy`` stuck at 0, the latency
+                                  counter's increment, ``reset_done`` stuck at 1 in
+                                  the register port's serve condition
+=========== ========== ========== ===================================================
+
+Every survivor of seeds 2 to 4 is in 1.0 logic that the ECO leaves alone.
+They are weaknesses of the 1.0 bench found by these draws, and no test was
+added for them here. The patched bench fails on the 1.0 RTL in its three
+ID tests and all four new runs.
 
 The row bench is patched for the new ID and reads the 1.1 row vectors
 (``eco/row_tb.patch``). It compares the whole header of every frame with
@@ -727,7 +764,11 @@ drop 40 cycles after that write. The new runs count on S = 20 and on the
 packet order of the three new cases, so a regenerated case fails them
 loudly. An ignored packet sync (``enable`` at 0) during a flagged packet is
 not run; the specification settles it, since only an accepted sync clears
-the flag.
+the flag. No case writes 0x8000 on the in-phase part of an even tap or
+0x7FFF on the quadrature part of an odd tap, so a fault that loses only
+that sign on those parts would survive. The values of ``full_scale_near``
+written in segment 18 go to a combined copy that no frame shows, so they
+are seen only through bit 4.
 
 Running
 -------
