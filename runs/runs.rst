@@ -39,6 +39,10 @@ ECO of release 1.1, trial 2 (9)                        route     +0.775    0    
 ECO of release 1.1, trial 3 (9)                        route     +0.775    0        +0.078(5) 0        0     1.439
 ECO of release 1.1, trial 3, macro (9)                 sign-off  +0.737(4) 0        +0.044    0        0     1.439
 ECO of release 1.1, trial 3, row (9)                   sign-off  -0.520    \-       -1.581    0        0     \-
+Release 1.1, 1.0 macro (10)                            sign-off  +0.798(4) 0        +0.044    0        0     1.438
+Release 1.1, 1.0 row (10)                              sign-off  -0.520    \-       -1.580    0        0     \-
+Release 1.1, macro (10)                                sign-off  +0.737(4) 0        +0.044    0        0     1.439
+Release 1.1, row (10)                                  sign-off  -0.520    \-       -1.581    0        0     \-
 ====================================================== ========= ========= ======== ========= ======== ===== =====
 
 (1) The synthesis estimate of the layout, not a timed placement.
@@ -78,6 +82,12 @@ files that trial 3 had partly replaced before it ended, so only its
 timing, frozen, equiv and electrical items, read first, count. The macro
 row of trial 3 is its full run, SIGNOFF PASS, and the row of four trial 3
 copies stays open on the port items of (7).
+
+(10) From a fresh clone of ``f8cbc6a`` with an empty build folder, by
+``make signoff`` (37 steps, 2 hours 35 minutes) and ``make release``, the
+1.1 pair's release runs on the sources of ``13d8e03`` (record Release
+1.1). Both macros pass both runs, and both rows stay open on the port
+items of (7).
 
 These times on 8 threads are from a full run from a clean build folder up
 to the repaired placement, at the time of the early sign-off check of the

@@ -13,80 +13,105 @@ valid/ready. It holds six SRAMs and about 28,000 cells.
 ![Routed layout of sts_che](runs/sts_che_final.png)
 
 The routed macro, 1,448.64 by 1,810.62 um, from the layout run at commit
-`fd02d16` (`make picture`).
+`fd02d16` (`make picture`). Release 1.1 keeps this layout and adds 129
+cells, drawn alone in `runs/sts_che_eco1_cells.png` (`make picture-eco`).
+
+## Releases
+
+Release 1.1 is the current macro. It is release 1.0 with one functional
+change made as an ECO on the routed 1.0 layout: header bit 4 flags a frame
+whose packet wrote a combined tap part at full scale (0x7FFF or 0x8000),
+and `ID` reads 0x43484502. Outline, pins, floorplan, clock tree and the
+place of every 1.0 cell are kept. The 1.0 design still builds and is signed
+off in the same run. Release notes are in doc/ (Release 1.0, Release 1.1).
+
+| Level | Sign-off configuration | Verdict in the release run |
+|---|---|---|
+| 1.1 macro, the ECO | `signoff/sts_che_eco1.toml` | SIGNOFF PASS, and PASS with `--release` |
+| 1.1 row of four | `signoff/sts_che_row_eco1.toml` | SIGNOFF OPEN on two `tool:` rows (FAIL with `--release`) |
+| 1.0 macro | `signoff/sts_che.toml` | SIGNOFF PASS, and PASS with `--release` |
+| 1.0 row of four | `signoff/sts_che_row.toml` | SIGNOFF OPEN on two `tool:` rows (FAIL with `--release`) |
 
 ## Targets
 
-This is release 1.0 (release note in doc/). The figures come from the
-release run, `make signoff` and `make release` in a fresh clone of commit
-`bd26769` with an empty build folder (run record Release 1.0). Its routed
-DEF is byte for byte the one of the previous full run. The macro signs
-off (SIGNOFF PASS, and PASS with `--release`). The row stands at SIGNOFF
-OPEN on two `tool:` rows of `signoff/pending` (see Status).
+The figures are those of release 1.1, from the release run: `make signoff`
+in a fresh clone of commit `f8cbc6a` with an empty build folder (37 steps
+passed, 0 failed), then `make release` (run record Release 1.1). The
+rebuilt 1.0 layout matched its recorded checksums, and the ECO came out
+byte for byte as in the development runs. The commits after `f8cbc6a` add
+one testbench run to the 1.1 patches (`full_scale_near`) and change CI and
+documents; the 1.1 pair's `--release` runs read the sources of `13d8e03`,
+with that run in, and later commits change documents only.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured, 1.1 | Source |
 |---|---|---|---|
-| Setup, func and shift, slow and fast corners, 5% OCV | slack at least 0 | +0.798 ns (func, slow) | sign-off, slack |
+| Setup, func and shift, slow and fast corners, 5% OCV | slack at least 0 | +0.737 ns (func, slow, the new compare) | sign-off, slack |
 | Hold, func and shift, every corner | slack at least 0 | +0.044 ns (func, fast) | sign-off, slack |
-| Clock insertion at the slow corner, every sink | at most 2.7 ns | 2.249 ns at most, 2.073 ns mean (2.331 ns at most with max RC) | `make check-clock`, `make clock-insertion`; sign-off, clocks |
-| Clock skew, SRAM clock pins included | at most 0.6 ns | 0.402 ns (0.432 ns with max RC) | `make check-clock`, `make clock-insertion` |
+| Clock insertion at the slow corner, every sink | at most 2.7 ns | 2.218 ns at most, 2.074 ns mean | `make eco-check-clock`, `make eco-clock-insertion`; sign-off, clocks |
+| Clock skew, SRAM clock pins included | at most 0.6 ns | 0.402 ns | `make eco-check-clock` |
 | Static IR drop in the macro | at most 2.5% of each rail | 0.07% (0.84 mV), an estimate at the assumed TopMetal2 feed | sign-off, ir |
-| Segment update, last sample to last combined write | at most 128 cycles | 109 cycles | testbench workload; sign-off, goals |
-| Outline fixed at RTL freeze | die at most 2,622,937 um2 | 2,622,936.6 um2 (1,448.64 by 1,810.62 um) | sign-off, goals |
-| Row outline, four copies | die at most 10,491,747 um2 | 10,491,746.2 um2 | sign-off of the row, goals |
-| Row, views against flat timing across every seam | within 50 ps at every corner | 11.4 ps (slow), 10.2 ps (typical), 9.1 ps (fast) | `make check-row` |
-| Row seams and edges, kit DRC deck | clean | 0 violations in 7 strips of 40 um | `make check-row-drc` |
-| Hand-off constraints against the layout's timing | within 5 ps | 0.1 ps, every clock and port group, both modes, three corners | `make check-handoff` |
-| Hand-off LEF against GDS | size, pins and obstructions agree | 1,572 pin shapes match, no metal outside pins and obstructions | `make check-lef` |
-| Cells | about 32,000 planned (ceiling 64,000) | 27,938 after synthesis, LAGS = 64 | sign-off, size |
-| Starting utilization | 54% | 53.91% | `flow/floorplan.py` |
-| Outline height over width | 1.25 | 1.2516 (core) | `flow/floorplan.py` |
+| Segment update, last sample to last combined write | at most 128 cycles | 109 cycles | patched testbench workload; sign-off, goals |
+| Outline fixed at RTL freeze, kept by the ECO | die at most 2,622,937 um2 | 2,622,936.6 um2 (1,448.64 by 1,810.62 um) | sign-off, goals and frozen |
+| ECO: cells moved, removed, added, nets rerouted | at most 0, 12, 129, 511 (plan and trial 3) | 0, 12, 129, 511 | sign-off, frozen and goals |
+| ECO: outline, ports, pins, pin order, placement, clock tree kept | unchanged but the listed cells | unchanged | sign-off, frozen |
+| Rebuilt 1.0 layout | equal to the recorded checksums | equal (DEF and GDS) | `make check-start` |
+| Row outline, four 1.1 copies | die at most 10,491,747 um2 | 10,491,746.2 um2 | sign-off of the 1.1 row, goals |
+| Row, views against flat timing across every seam | within 50 ps at every corner | 11.5 ps (slow), 10.3 ps (typical), 9.1 ps (fast) | `make eco-check-row` |
+| Row seams and edges, kit DRC deck | clean | 0 violations in 7 strips of 40 um | `make eco-check-row-drc` |
+| Hand-off constraints against the layout's timing | within 5 ps | 0.1 ps, every clock and port group, both modes, three corners | `make eco-check-handoff` |
+| Hand-off LEF against GDS, and against the 1.0 LEF | size, pins and obstructions agree | 1,572 pin shapes match; same size, pins and obstructions as 1.0 (not byte-identical: `scan_en` antenna figures) | `make eco-check-lef`, `make compare-lef` |
+| Equivalence with the patched RTL | proved | proved (our own step; the command's equiv and rtl pass) | `make eco-equivalence`; sign-off, equiv and rtl |
+| Cells | about 32,000 planned (ceiling 64,000) | 27,910 after synthesis of the patched RTL | sign-off, size |
 | DRC and LVS (kit decks, no waiver) | clean | 0 violations; LVS matches | sign-off, drc and lvs |
 | Coverage | 90% of lines and branches | 99.3% and 98.7% | sign-off, coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off, mutants |
-| Own checks seen to fail | each once | 6 faults caught at the macro, 3 at the row | sign-off, faults |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (three more draws pass too) | sign-off, mutants; `--seed` 2 to 4 |
+| Own checks seen to fail | each once | 5 faults caught at the 1.1 macro, 3 at the 1.1 row | sign-off, faults |
 
 Power on the sustained workload is 32.3 mW at the typical corner, with
-activity from a run without cell delays.
+activity from a run without cell delays (1.0: 32.27 mW). Release 1.0's own
+figures stand in the run record Release 1.0, and its levels passed again
+in the same release run.
 
 ## RTL freeze
 
-The RTL is frozen at commit `fd02d16`. At that commit the floorplan script
-measured a starting utilization of 53.91% and a die of 1,448.64 by
-1,810.62 um (core 1,428.48 by 1,787.94 um). Later RTL changes need a reason
-from a report, a review or a failing test.
+The RTL is frozen at commit `fd02d16` and locked. At that commit the
+floorplan script measured a starting utilization of 53.91% and a die of
+1,448.64 by 1,810.62 um (core 1,428.48 by 1,787.94 um). Release 1.1
+changes it only through the patches in `eco/`, which make applies to a
+copy in `build/eco1_src`.
 
 ## Status
 
-Closed: the specification and the two reviews' cases, the bit-exact model
-and its vectors, the RTL at LAGS = 64, the testbenches (eight runs at the
-macro with monitors at every SRAM port, two at the row), the constraints by
-mode, the flow from synthesis to GDS with scan chains, clock trees and
-routing, the hand-off set (GDS, LEF, Liberty at slow, typical and fast,
-netlist, SPEF, and plain SDC for func and shift at each corner, by
-`make handoff`), the row's DEF with every joint routed and its GDS, the row
-timing check, the four-state reset check and the gate-level scan shift
-through all eight chains. Each of our own checks has a planted fault that
-the sign-off command's faults check sees it catch. The macro passes the
-sign-off command in full.
+Closed: release 1.1 as asked: the specification, interface description
+and model of the full-scale flag and the new ID, the RTL, model and
+testbench changes as patches in `eco/`, the patched testbench with twelve
+runs written from the specification, the ECO on the routed 1.0 layout by a
+readable script with every 1.0 cell in place, its [frozen] table and goals,
+our own checks on it (clock, floorplan and scan, equivalence, four-state
+reset, scan shift, segment update), the 1.1 hand-off set with its checks,
+the row of four 1.1 copies with its row check and strip DRC, and both
+levels of both releases in `make signoff` and `make release`.
 
-Open: the row stands at SIGNOFF OPEN on two checks, each a `tool:` row in
-`signoff/pending`:
+Open: both rows stand at SIGNOFF OPEN on the same two checks, each a
+`tool:` row in `signoff/pending`, with the same cause at 1.0 and 1.1:
 
 - slack, port paths only: the command counts the row's port budgets from
   the clock at the row's ports, because it finds no register at that level,
   so every port path is judged without the copies' own clock insertion
-  (worst -0.520 ns setup at slow, -1.580 ns hold). The macro's own run times
+  (worst -0.520 ns setup at slow, -1.581 ns hold). The macro's own run times
   the same pins against the same budgets from the mean register arrival, and
-  `make check-row` holds the views to flat timing on every seam path.
+  `make eco-check-row` holds the views to flat timing on every seam path.
 - electrical, port buffers: the command sees no buffer behind a view's
   pins. The macro's own electrical check finds one behind every pin.
 
-The command's drc and lvs read the copies as black boxes, so
-`make check-row-drc` runs the kit's DRC deck on flat 40 um strips across
-every seam and along the row's edges (0 violations in 7 strips). Metal
-density is checked at neither level, so fill is the chip's. No testbench
-run fails, so `signoff/pending` is the one list of open items.
+The command's drc and lvs read the copies as black boxes, so the strip DRC
+stands in across the seams and edges. Metal density is checked at neither
+level, so fill is the chip's. The whole `make signoff` ran at `f8cbc6a`,
+before the `full_scale_near` run was added to the 1.1 testbench; that run
+passed in the 1.1 release run at `13d8e03`, but no whole `make signoff`
+has run from a clean clone of a commit that holds it. No testbench run
+fails. Review draws of the mutants (`--seed` 2 to 4) left survivors in 1.0
+logic, listed in the verification plan.
 
 ## Using it
 
@@ -95,24 +120,30 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model checks, `signoff run --only lock,design,bench,coverage,mutants`
-on `sts_che` and `--only lock,design,bench` on `sts_che_row`, the flow of
-`sts_che` through repair with its constraint, floorplan and equivalence
-checks, and `signoff run --early` on the placed `sts_che` and on the row's
-netlist.
+on `sts_che` and on the ECO's patched sources (`sts_che_eco1`),
+`--only lock,design,bench` on both rows, the flow of `sts_che` through
+repair with its constraint, floorplan and equivalence checks, and
+`signoff run --early` on the placed `sts_che`, on the ECO's synthesis and
+on both rows' netlists.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, runs the
-sign-off command on the macro and the row, and runs our own checks
-(floorplan, equivalence, clock, four-state reset, scan shift, clock
-insertion at each corner, hand-off constraints against the layout, LEF
-against GDS, row DRC across the seams, row timing). `make release` then
-runs both levels with `--release`. Other targets: `make bench` and
-`make bench-row` (the testbenches alone), `make layout` (the macro to GDS),
-`make views`, `make row`, `make check-row`, `make handoff`,
-`make picture`.
+`make signoff` rebuilds every level from a clean checkout to GDS: release
+1.0 first (layout, sign-off of the macro and the row, our own checks), then
+release 1.1 (`make check-start` holds the rebuilt 1.0 DEF and GDS to their
+recorded checksums, `make eco` makes the ECO on them, then its own checks,
+views, hand-off set, row and sign-off runs). `make release` then runs all
+four levels with `--release`.
+
+To build one release alone: `make layout views handoff` gives release 1.0
+in `build/sts_che`, `build/views` and `build/handoff`; `make eco eco-views
+eco-handoff` gives release 1.1 in `build/sts_che_eco1`, `build/views_eco1`
+and `build/handoff_eco1`. Other targets: `make bench` and `make bench-eco`
+(the testbenches of each release), `make bench-row`, `make row` and
+`make eco-row`, `make check-row` and `make eco-check-row`,
+`make compare-lef`, `make picture` and `make picture-eco`.
 
 Tools needed: the `signoff` command (the project's sign-off), Verilator,
-OpenROAD, KLayout, Python 3 with numpy and pytest, and the team's
-synthesis, layout, simulation and equivalence tools, whose versions,
+OpenROAD, KLayout, Python 3 with numpy and pytest, GNU patch, and the
+team's synthesis, layout, simulation and equivalence tools, whose versions,
 commands and steps are in tools/README.rst. The IHP SG13G2 kit is read from
 `$PDK_ROOT` and the flow platform's views from `$FLOW_HOME`.
 
@@ -120,14 +151,15 @@ commands and steps are in tools/README.rst. The IHP SG13G2 kit is read from
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification, interface, integration notes, design review table, verification plan |
-| rtl/ | SystemVerilog, one module per file |
+| doc/ | specification, interface, integration notes, design review table, verification plan, release notes |
+| rtl/ | SystemVerilog of release 1.0, one module per file, locked |
+| eco/ | release 1.1: patches of the RTL, model and testbenches, and the recorded checksums of the 1.0 layout |
 | tb/ | testbenches and their make include |
 | model/ | bit-exact reference model and the generator of the vectors |
 | tests/cases/ | vectors written by the model |
 | constraints/ | SDC by level and mode |
-| flow/ | floorplan, power grid, scan, placement, clock tree, routing, views and row scripts, settings by stage |
+| flow/ | floorplan, power grid, scan, placement, clock tree, routing, ECO, views and row scripts, settings by stage |
 | tools/ | everything that names the team's own tools |
-| signoff/ | sign-off configurations, locked limits, generated IR feed points, `signoff/pending` |
+| signoff/ | sign-off configurations, locked limits, generated IR feed points and [frozen] table, `signoff/pending` |
 | designs/ | design descriptions read by the sign-off command |
 | runs/ | run table, run records, sign-off figures, layout pictures |
