@@ -18,6 +18,7 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
 }
+
 # An ECO's picture keeps only the SRAMs and the cells whose names match
 # its patterns, with no wires, so that the few new cells can be seen.
 if {[info exists ::env(PICTURE_ONLY)]} {
