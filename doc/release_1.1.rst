@@ -95,18 +95,20 @@ What was run
 ------------
 
 The release run is ``make signoff`` in a fresh clone of commit
-``f8cbc6a`` with an empty build folder, then ``make release`` (run record
+``dcc0525`` with an empty build folder, then ``make release`` (run record
 Release 1.1). It rebuilt the 1.0 layout, found its DEF and GDS equal to the
 recorded checksums, made the ECO on it and came out with the DEF, GDS and
-hand-off set of the development runs byte for byte.
+hand-off set of the first release run (at ``f8cbc6a``) and of the
+development runs byte for byte. The commits after ``dcc0525`` change
+documents and run records only.
 
 ========================================= ===================================
 Level or check                            Result
 ========================================= ===================================
 ``sts_che_eco1``, full run                SIGNOFF PASS, 32 checks (frozen,
                                           goals, faults 5 of 5, record)
-``sts_che_eco1``, ``--release``           SIGNOFF PASS, 32 checks, bench of 12
-                                          runs at ``13d8e03``
+``sts_che_eco1``, ``--release``           SIGNOFF PASS, 32 checks, bench 16 of
+                                          16 items (12 runs)
 ``sts_che_row_eco1``, full run            SIGNOFF OPEN on its two ``tool:`` rows
                                           (the 1.0 row's cause and figures)
 ``sts_che_row_eco1``, ``--release``       SIGNOFF FAIL on the same two checks,
@@ -123,13 +125,7 @@ own checks of the ECO                     clock, floorplan and scan,
                                           (11.5 ps at most), strip DRC (0 in 7 strips)
 ========================================= ===================================
 
-The commits after ``f8cbc6a`` add the run ``full_scale_near`` to the 1.1
-testbench patch and its case to the model patch, and change CI and
-documents. The 1.1 pair's ``--release`` runs read the sources of
-``13d8e03``, and later commits change documents only.
-
-Not run: a whole ``make signoff`` from a clean clone of the closing
-commit, a DRC of the whole merged row outside the strips, metal density at
+Not run: a DRC of the whole merged row outside the strips, metal density at
 any level (fill is the chip's), and a flat timing run of the row's port
 paths from the copies' netlists. Figures that rest on
 estimates are marked so in the integration notes: the IR drop (assumed

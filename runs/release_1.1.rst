@@ -1,6 +1,72 @@
 Release 1.1
 ===========
 
+Two release runs were made, each ``make signoff`` in a fresh clone with an
+empty build folder on 8 layout threads, which builds and signs off
+release 1.0 and then the ECO of release 1.1, and then ``make release`` for
+all four levels. The second, at ``dcc0525``, is the one that the README and
+the release note quote; the first, at ``f8cbc6a``, is kept below as it ran.
+
+Release run at dcc0525
+----------------------
+
+``make signoff`` in a fresh clone of ``dcc0525`` ended with ``37 passed,
+0 failed`` after 1 hour 43 minutes. A second make in the same clone built
+the ECO, its views, hand-off set and row once the 1.0 layout was done, and
+the steps of ``make signoff`` then found them built. The 1.0 pair's
+``--release`` runs took 9 minutes, started once the 1.0 levels had passed,
+and the 1.1 pair's took 9 minutes, started after the 1.1 row's strip DRC.
+The commits after ``dcc0525`` change documents and run records only.
+
+``make check-start`` found the rebuilt 1.0 DEF and GDS equal to
+``eco/release_1.0.sha256``. The ECO's plan counted 15 changed endpoints,
+3 new registers and 121 gates, and the ECO's DEF and GDS equal those of
+the run at ``f8cbc6a`` byte for byte, as do both hand-off sets (compared by
+their ``SHA256SUMS``).
+
+.. code-block:: text
+
+   SIGNOFF PASS sts_che: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF OPEN sts_che_row (not signed off): 30 passed; open: slack, electrical; not applicable: frozen, rebuilt
+   SIGNOFF PASS sts_che_eco1: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF OPEN sts_che_row_eco1 (not signed off): 30 passed; open: slack, electrical; not applicable: frozen, rebuilt
+   with --release:
+   SIGNOFF PASS sts_che: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF FAIL sts_che_row (not signed off): 30 passed; failed: slack, electrical; not applicable: frozen, rebuilt
+   SIGNOFF PASS sts_che_eco1: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF FAIL sts_che_row_eco1 (not signed off): 30 passed; failed: slack, electrical; not applicable: frozen, rebuilt
+
+The 1.1 macro's full run, in excerpt:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 119 s
+   PASS  bench        16 of 16 items passed, 224 s
+   PASS  slack        39 of 39 items passed, 237 s
+   PASS  gatesim      24 of 24 items passed, 388 s
+   PASS  mutants      2 of 2 items passed, 422 s
+   PASS  drc          3 of 3 items passed, 987 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 75 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: setup_slack_ns=0.73732 hold_slack_ns=0.044266 power_mw=32.308 synth_cells=27910
+
+The rows' two ``tool:`` checks, run again here with the command of the
+first run (1.6d), gave the same items: 1.0 row setup -0.52007 ns and hold
+-1.5797 ns at slow; 1.1 row setup -0.52035 ns at slow, hold -1.5806 ns at
+slow, -1.09 ns at typical and -0.80809 ns at fast; 1,544 ports without a
+buffer at both. Every figure of the tables below came out the same in this
+run: clock insertion and skew, power, IR drop, coverage, mutants, faults,
+hand-off constraints (0.1 ps), LEF checks, the row checks (11.4, 10.2,
+9.1 ps at 1.0 and 11.5, 10.3, 9.1 ps at 1.1) and the strip DRC (0 in 7
+strips at both).
+
+Not run: a DRC of the whole merged rows outside the strips, and metal
+density at either level.
+
+Release run at f8cbc6a
+----------------------
+
 The release run is ``make signoff`` in a fresh clone of commit
 ``f8cbc6a`` with an empty build folder, on 8 layout threads, which builds
 and signs off release 1.0 and then the ECO of release 1.1, and then
@@ -12,7 +78,7 @@ documents, and the 1.1 pair's release run read those sources. The commits
 after ``13d8e03`` change documents and run records only.
 
 Release 1.0 levels
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The rebuilt 1.0 layout came out as before, and ``make check-start`` found
 its DEF and GDS equal to ``eco/release_1.0.sha256``. The macro passed its
@@ -29,7 +95,7 @@ release run on them, as it must:
    SIGNOFF FAIL sts_che_row (not signed off): 30 passed; failed: slack, electrical; not applicable: frozen, rebuilt
 
 Release 1.1 levels
-------------------
+~~~~~~~~~~~~~~~~~~
 
 ``make eco`` ran the plan (15 endpoints, 3 new flops, 121 gates) and the
 edit, and its DEF, GDS and hand-off set equal those of trial 3 byte for
@@ -66,7 +132,7 @@ same figures to the picosecond, each a ``tool:`` row of its own in
    SIGNOFF OPEN sts_che_row_eco1 (not signed off): 30 passed; open: slack, electrical
 
 Our own checks
---------------
+~~~~~~~~~~~~~~
 
 ================================ ========================================= =========================================
 Check                            1.0                                       1.1
@@ -116,8 +182,7 @@ faults, macro and row          6 and 3            5 and 3
 row, worst seam difference     11.4 ps            11.5 ps
 ============================== ================== ==================
 
-Not run: a whole ``make signoff`` from a clean clone of the closing
-commit (the testbench run added after ``f8cbc6a`` passed the bench,
-coverage, mutants and gatesim checks of the 1.1 release run), a DRC of the
-whole merged rows outside the strips, and metal density at either level.
-
+Not run in this run: a whole ``make signoff`` of a commit whose testbench
+patch holds ``full_scale_near`` (the run at ``dcc0525`` above is one), a
+DRC of the whole merged rows outside the strips, and metal density at
+either level.

@@ -43,6 +43,10 @@ Release 1.1, 1.0 macro (10)                            sign-off  +0.798(4) 0    
 Release 1.1, 1.0 row (10)                              sign-off  -0.520    \-       -1.580    0        0     \-
 Release 1.1, macro (10)                                sign-off  +0.737(4) 0        +0.044    0        0     1.439
 Release 1.1, row (10)                                  sign-off  -0.520    \-       -1.581    0        0     \-
+Release 1.1 at dcc0525, 1.0 macro (11)                 sign-off  +0.798(4) 0        +0.044    0        0     1.438
+Release 1.1 at dcc0525, 1.0 row (11)                   sign-off  -0.520    \-       -1.580    0        0     \-
+Release 1.1 at dcc0525, macro (11)                     sign-off  +0.737(4) 0        +0.044    0        0     1.439
+Release 1.1 at dcc0525, row (11)                       sign-off  -0.520    \-       -1.581    0        0     \-
 ====================================================== ========= ========= ======== ========= ======== ===== =====
 
 (1) The synthesis estimate of the layout, not a timed placement.
@@ -88,6 +92,13 @@ copies stays open on the port items of (7).
 1.1 pair's release runs on the sources of ``13d8e03`` (record Release
 1.1). Both macros pass both runs, and both rows stay open on the port
 items of (7).
+
+(11) From a fresh clone of ``dcc0525`` with an empty build folder, by
+``make signoff`` (37 steps, 1 hour 43 minutes) and ``make release`` on the
+same sources (record Release 1.1). The layouts and hand-off sets equal
+those of (10) byte for byte, and every figure of the four sign-off
+reports equals that of (10) but the simulation times. Both rows stay open
+on the port items of (7).
 
 These times on 8 threads are from a full run from a clean build folder up
 to the repaired placement, at the time of the early sign-off check of the

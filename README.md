@@ -35,13 +35,12 @@ off in the same run. Release notes are in doc/ (Release 1.0, Release 1.1).
 ## Targets
 
 The figures are those of release 1.1, from the release run: `make signoff`
-in a fresh clone of commit `f8cbc6a` with an empty build folder (37 steps
-passed, 0 failed), then `make release` (run record Release 1.1). The
-rebuilt 1.0 layout matched its recorded checksums, and the ECO came out
-byte for byte as in the development runs. The commits after `f8cbc6a` add
-one testbench run to the 1.1 patches (`full_scale_near`) and change CI and
-documents; the 1.1 pair's `--release` runs read the sources of `13d8e03`,
-with that run in, and later commits change documents only.
+in a fresh clone of commit `dcc0525` with an empty build folder (37 steps
+passed, 0 failed, 1 hour 43 minutes), then `make release` (run record
+Release 1.1). The rebuilt 1.0 layout matched its recorded checksums, and
+the ECO's DEF, GDS and hand-off set came out byte for byte as in the first
+release run (at `f8cbc6a`) and the development runs. The commits after
+`dcc0525` change documents and run records only.
 
 | Target | Limit | Measured, 1.1 | Source |
 |---|---|---|---|
@@ -106,12 +105,11 @@ Open: both rows stand at SIGNOFF OPEN on the same two checks, each a
 
 The command's drc and lvs read the copies as black boxes, so the strip DRC
 stands in across the seams and edges. Metal density is checked at neither
-level, so fill is the chip's. The whole `make signoff` ran at `f8cbc6a`,
-before the `full_scale_near` run was added to the 1.1 testbench; that run
-passed in the 1.1 release run at `13d8e03`, but no whole `make signoff`
-has run from a clean clone of a commit that holds it. No testbench run
-fails. Review draws of the mutants (`--seed` 2 to 4) left survivors in 1.0
-logic, listed in the verification plan.
+level, so fill is the chip's. Both rows' full sign-off runs were run again
+in the release run at `dcc0525`, with the same command (1.6d) as in the
+first release run, and stayed open on these two checks with the same
+figures. No testbench run fails. Review draws of the mutants (`--seed` 2 to
+4) left survivors in 1.0 logic, listed in the verification plan.
 
 ## Using it
 
