@@ -99,8 +99,11 @@ The release run is ``make signoff`` in a fresh clone of commit
 Release 1.1). It rebuilt the 1.0 layout, found its DEF and GDS equal to the
 recorded checksums, made the ECO on it and came out with the DEF, GDS and
 hand-off set of the first release run (at ``f8cbc6a``) and of the
-development runs byte for byte. The commits after ``dcc0525`` change
-documents and run records only.
+development runs byte for byte. A third release run, from a fresh clone
+of ``9b553ec``, which changes documents only, gave the same layouts,
+hand-off sets, verdicts and figures, but for the mutant draw (30 of 30 in
+two macro runs where the command set a survivor aside). The commits after
+``9b553ec`` change documents and run records only.
 
 ========================================= ===================================
 Level or check                            Result

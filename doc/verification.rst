@@ -312,6 +312,13 @@ reset                                read only after one, so the copy and
                                      leave out. No SRAM access depends on it.
 ==================================== ==========================================
 
+The command does not treat the first of them alike in every run. In some it
+sets mutant 24 (``u_tracking.segment_index`` never reset) aside by rule,
+without proof, and draws another in its place, which the bench catches: the
+run then reads 30 of 30. In the release run at ``9b553ec`` this happened in
+the 1.1 macro's full run and the 1.0 macro's ``--release`` run, and not in
+the other two (run record Release 1.1).
+
 Each SRAM rule and count was seen to fail once on a copy of the RTL with one
 fault put in by hand: the quiet window one cycle shorter or longer, the abort
 lost in the read issue, the BIST enable tied low, a read enable stuck at 1,

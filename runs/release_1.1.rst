@@ -1,11 +1,50 @@
 Release 1.1
 ===========
 
-Two release runs were made, each ``make signoff`` in a fresh clone with an
-empty build folder on 8 layout threads, which builds and signs off
+Three release runs were made, each ``make signoff`` in a fresh clone with
+an empty build folder on 8 layout threads, which builds and signs off
 release 1.0 and then the ECO of release 1.1, and then ``make release`` for
 all four levels. The second, at ``dcc0525``, is the one that the README and
-the release note quote; the first, at ``f8cbc6a``, is kept below as it ran.
+the release note quote. The third, at ``9b553ec``, which changes only the
+documents that quote the second, repeated it. The first, at ``f8cbc6a``,
+is kept below as it ran.
+
+Release run at 9b553ec
+----------------------
+
+``make signoff`` in a fresh clone of ``9b553ec`` ended with ``37 passed,
+0 failed`` after 1 hour 46 minutes, with the same second make beside it as
+at ``dcc0525``; the 1.0 pair's ``--release`` runs took 8 minutes and the
+1.1 pair's 12. The 1.0 and 1.1 DEF and GDS, both rows' GDS and both
+hand-off sets equal those of the run at ``dcc0525`` byte for byte. The
+verdicts are the same:
+
+.. code-block:: text
+
+   SIGNOFF PASS sts_che: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF OPEN sts_che_row (not signed off): 30 passed; open: slack, electrical; not applicable: frozen, rebuilt
+   SIGNOFF PASS sts_che_eco1: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF OPEN sts_che_row_eco1 (not signed off): 30 passed; open: slack, electrical; not applicable: frozen, rebuilt
+   with --release:
+   SIGNOFF PASS sts_che: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF FAIL sts_che_row (not signed off): 30 passed; failed: slack, electrical; not applicable: frozen, rebuilt
+   SIGNOFF PASS sts_che_eco1: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF FAIL sts_che_row_eco1 (not signed off): 30 passed; failed: slack, electrical; not applicable: frozen, rebuilt
+
+Every figure of the eight sign-off reports equals that of the run at
+``dcc0525`` but the simulation times and one draw of mutants. In the 1.1
+macro's full run and the 1.0 macro's ``--release`` run the command set
+survivor 24 aside and drew another in its place, which the bench caught:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 382 s
+         note: all: set aside by rule, without proof, and redrawn: 24. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+         note: survivor 92 (control): .../eco1_src/rtl/che_tracking.sv:803: bit 0 of a constant inverted in 'tracking_busy <= 1'b0;', in the logic of u_tracking.tracking_busy
+
+Those two runs read 30 of 30 over all modules; the 1.0 macro's full run
+and the 1.1 macro's ``--release`` run kept survivor 24 and read 29 of 30,
+as at ``dcc0525``. Control logic reads 19 of 20 in all four.
 
 Release run at dcc0525
 ----------------------

@@ -47,6 +47,10 @@ Release 1.1 at dcc0525, 1.0 macro (11)                 sign-off  +0.798(4) 0    
 Release 1.1 at dcc0525, 1.0 row (11)                   sign-off  -0.520    \-       -1.580    0        0     \-
 Release 1.1 at dcc0525, macro (11)                     sign-off  +0.737(4) 0        +0.044    0        0     1.439
 Release 1.1 at dcc0525, row (11)                       sign-off  -0.520    \-       -1.581    0        0     \-
+Release 1.1 at 9b553ec, 1.0 macro (12)                 sign-off  +0.798(4) 0        +0.044    0        0     1.438
+Release 1.1 at 9b553ec, 1.0 row (12)                   sign-off  -0.520    \-       -1.580    0        0     \-
+Release 1.1 at 9b553ec, macro (12)                     sign-off  +0.737(4) 0        +0.044    0        0     1.439
+Release 1.1 at 9b553ec, row (12)                       sign-off  -0.520    \-       -1.581    0        0     \-
 ====================================================== ========= ========= ======== ========= ======== ===== =====
 
 (1) The synthesis estimate of the layout, not a timed placement.
@@ -99,6 +103,12 @@ same sources (record Release 1.1). The layouts and hand-off sets equal
 those of (10) byte for byte, and every figure of the four sign-off
 reports equals that of (10) but the simulation times. Both rows stay open
 on the port items of (7).
+
+(12) From a fresh clone of ``9b553ec``, which changes documents only, by
+``make signoff`` (37 steps, 1 hour 46 minutes) and ``make release``
+(record Release 1.1). Layouts, hand-off sets, verdicts and figures equal
+those of (11), but for the simulation times and a mutant that the command
+set aside in two of the four macro runs.
 
 These times on 8 threads are from a full run from a clean build folder up
 to the repaired placement, at the time of the early sign-off check of the

@@ -39,8 +39,12 @@ in a fresh clone of commit `dcc0525` with an empty build folder (37 steps
 passed, 0 failed, 1 hour 43 minutes), then `make release` (run record
 Release 1.1). The rebuilt 1.0 layout matched its recorded checksums, and
 the ECO's DEF, GDS and hand-off set came out byte for byte as in the first
-release run (at `f8cbc6a`) and the development runs. The commits after
-`dcc0525` change documents and run records only.
+release run (at `f8cbc6a`) and the development runs. A third release run,
+from a fresh clone of `9b553ec`, which changes documents only, passed
+the same 37 steps with the same layouts, hand-off sets and figures, but
+for the mutant draw: the command set survivor 24 aside in two of its four
+macro runs (verification plan, Mutant survivors). The commits after
+`9b553ec` change documents and run records only.
 
 | Target | Limit | Measured, 1.1 | Source |
 |---|---|---|---|
@@ -63,7 +67,7 @@ release run (at `f8cbc6a`) and the development runs. The commits after
 | Cells | about 32,000 planned (ceiling 64,000) | 27,910 after synthesis of the patched RTL | sign-off, size |
 | DRC and LVS (kit decks, no waiver) | clean | 0 violations; LVS matches | sign-off, drc and lvs |
 | Coverage | 90% of lines and branches | 99.3% and 98.7% | sign-off, coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (three more draws pass too) | sign-off, mutants; `--seed` 2 to 4 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (30 of 30 where the command sets survivor 24 aside; three more draws pass too) | sign-off, mutants; `--seed` 2 to 4 |
 | Own checks seen to fail | each once | 5 faults caught at the 1.1 macro, 3 at the 1.1 row | sign-off, faults |
 
 Power on the sustained workload is 32.3 mW at the typical corner, with
