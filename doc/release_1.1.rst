@@ -102,8 +102,9 @@ hand-off set of the first release run (at ``f8cbc6a``) and of the
 development runs byte for byte. A third release run, from a fresh clone
 of ``9b553ec``, which changes documents only, gave the same layouts,
 hand-off sets, verdicts and figures, but for the mutant draw (30 of 30 in
-two macro runs where the command set a survivor aside). The commits after
-``9b553ec`` change documents and run records only.
+two macro runs where the command set a survivor aside). A fourth, from a
+fresh clone of ``480a0e2``, matched the run at ``dcc0525`` in every figure.
+The commits after ``480a0e2`` change documents and run records only.
 
 ========================================= ===================================
 Level or check                            Result

@@ -1,13 +1,27 @@
 Release 1.1
 ===========
 
-Three release runs were made, each ``make signoff`` in a fresh clone with
+Four release runs were made, each ``make signoff`` in a fresh clone with
 an empty build folder on 8 layout threads, which builds and signs off
 release 1.0 and then the ECO of release 1.1, and then ``make release`` for
 all four levels. The second, at ``dcc0525``, is the one that the README and
 the release note quote. The third, at ``9b553ec``, which changes only the
-documents that quote the second, repeated it. The first, at ``f8cbc6a``,
-is kept below as it ran.
+documents that quote the second, repeated it, and so did a fourth, at
+``480a0e2``, which only records the third. The first, at ``f8cbc6a``, is
+kept below as it ran.
+
+Release run at 480a0e2
+----------------------
+
+``make signoff`` in a fresh clone of ``480a0e2`` ended with ``37 passed,
+0 failed`` after 1 hour 52 minutes, with the same second make beside it;
+the 1.0 pair's ``--release`` runs took 9 minutes and the 1.1 pair's 10.
+The verdicts are those of the run at ``9b553ec`` below, line for line. The
+1.0 and 1.1 DEF and GDS, both rows' GDS and both hand-off sets equal those
+of the run at ``dcc0525`` byte for byte, and every figure of the eight
+sign-off reports equals that run's but the simulation times: here every
+macro run kept survivor 24 and read 29 of 30 mutants, 19 of 20 in control
+logic.
 
 Release run at 9b553ec
 ----------------------

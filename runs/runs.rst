@@ -51,6 +51,10 @@ Release 1.1 at 9b553ec, 1.0 macro (12)                 sign-off  +0.798(4) 0    
 Release 1.1 at 9b553ec, 1.0 row (12)                   sign-off  -0.520    \-       -1.580    0        0     \-
 Release 1.1 at 9b553ec, macro (12)                     sign-off  +0.737(4) 0        +0.044    0        0     1.439
 Release 1.1 at 9b553ec, row (12)                       sign-off  -0.520    \-       -1.581    0        0     \-
+Release 1.1 at 480a0e2, 1.0 macro (13)                 sign-off  +0.798(4) 0        +0.044    0        0     1.438
+Release 1.1 at 480a0e2, 1.0 row (13)                   sign-off  -0.520    \-       -1.580    0        0     \-
+Release 1.1 at 480a0e2, macro (13)                     sign-off  +0.737(4) 0        +0.044    0        0     1.439
+Release 1.1 at 480a0e2, row (13)                       sign-off  -0.520    \-       -1.581    0        0     \-
 ====================================================== ========= ========= ======== ========= ======== ===== =====
 
 (1) The synthesis estimate of the layout, not a timed placement.
@@ -109,6 +113,11 @@ on the port items of (7).
 (record Release 1.1). Layouts, hand-off sets, verdicts and figures equal
 those of (11), but for the simulation times and a mutant that the command
 set aside in two of the four macro runs.
+
+(13) From a fresh clone of ``480a0e2``, which records (12) only, by
+``make signoff`` (37 steps, 1 hour 52 minutes) and ``make release``
+(record Release 1.1). Layouts, hand-off sets, verdicts and every figure
+equal those of (11) but the simulation times.
 
 These times on 8 threads are from a full run from a clean build folder up
 to the repaired placement, at the time of the early sign-off check of the

@@ -43,8 +43,10 @@ release run (at `f8cbc6a`) and the development runs. A third release run,
 from a fresh clone of `9b553ec`, which changes documents only, passed
 the same 37 steps with the same layouts, hand-off sets and figures, but
 for the mutant draw: the command set survivor 24 aside in two of its four
-macro runs (verification plan, Mutant survivors). The commits after
-`9b553ec` change documents and run records only.
+macro runs (verification plan, Mutant survivors). A fourth, from a fresh
+clone of `480a0e2`, which records the third, matched the run at `dcc0525`
+in every figure. The commits after `480a0e2` change run records and
+documents only.
 
 | Target | Limit | Measured, 1.1 | Source |
 |---|---|---|---|
