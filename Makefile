@@ -469,3 +469,6 @@ signoff:
 
 # Release 1.1, the ECO on the 1.0 layout
 include flow/eco.mk
+
+# Release 1.2, the clock-gated new layout
+include flow/lp.mk
