@@ -34,6 +34,12 @@ export GDS_LAYER_MAP GDS_FILES CLOCK_WIRE_RC
 KIT_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(LAYER_PARASITICS_FILE)
 LAYOUT_SCRIPTS = flow/common.tcl flow/settings.mk
 
+# A level's own settings over the common ones, in the stamps of its stages
+ifdef LEVEL_SETTINGS
+include $(LEVEL_SETTINGS)
+LAYOUT_SCRIPTS += $(LEVEL_SETTINGS)
+endif
+
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn place repair picture check-floorplan check-constraints ci-flow FORCE
 all: repair

@@ -56,3 +56,19 @@ power-report:
 	    rm runs/power_$$level.next; \
 	    echo "runs/power_$$level.rst: $$(grep -m1 '^Total' runs/power_$$level.rst)"; \
 	done
+
+# The 1.2 layout, every stage new, in a make of its own with the level's
+# folder and settings
+LP_OUT = build/sts_che_lp
+LP_MAKE = $(MAKE) --no-print-directory OUT=$(LP_OUT) RTL_FILES="$(LP_RTL_FILES)" LEVEL_SETTINGS=flow/settings_lp.mk
+.PHONY: lp-synth lp-layout lp-stage
+
+lp-synth: $(LP_SRC)/applied
+	$(LP_MAKE) synth
+
+lp-layout: $(LP_SRC)/applied
+	$(LP_MAKE) layout
+
+# make lp-stage STAGE=grt stops at a stage, to judge an idea there
+lp-stage: $(LP_SRC)/applied
+	$(LP_MAKE) $(STAGE)
