@@ -59,7 +59,7 @@ power-report:
 
 # The 1.2 layout, every stage new, in a make of its own with the level's
 # folder and settings
-LP_OUT = build/sts_che_lp
+LP_OUT ?= build/sts_che_lp
 LP_MAKE = $(MAKE) --no-print-directory OUT=$(LP_OUT) RTL_FILES="$(LP_RTL_FILES)" LEVEL_SETTINGS=flow/settings_lp.mk
 .PHONY: lp-synth lp-layout lp-stage
 
@@ -72,3 +72,14 @@ lp-layout: $(LP_SRC)/applied
 # make lp-stage STAGE=grt stops at a stage, to judge an idea there
 lp-stage: $(LP_SRC)/applied
 	$(LP_MAKE) $(STAGE)
+
+# Sign-off runs of release 1.2 that CI makes: the locked bench with
+# coverage and mutants on the 1.2 RTL, and the early check on its
+# repaired placement
+.PHONY: signoff-function-lp signoff-early-lp
+signoff-function-lp: $(LP_SRC)/applied
+	signoff run signoff/sts_che_lp.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_sts_che_lp
+
+signoff-early-lp: $(LP_SRC)/applied
+	$(LP_MAKE) repair
+	signoff run signoff/sts_che_lp.toml --early $(LP_OUT)/repair.def --out $(SIGNOFF_OUT)/early_sts_che_lp

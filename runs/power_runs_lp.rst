@@ -1,0 +1,54 @@
+Power runs of the 1.2 layout
+============================
+
+Each run below is a full layout of level ``sts_che_lp`` (``make lp-layout``)
+followed by the command's power check alone (``signoff run
+signoff/sts_che_lp.toml --only power``), typical corner, the run
+``test=workload`` from 0 ns to its end (323,917 ns). The layout takes under
+two minutes to GDS, so every idea was judged on the routed database with the
+command's own figure. The groups come from ``flow/power_report.py`` on each
+run's instance report. None of these runs is a sign-off run: only the power
+check was made.
+
+=====  ================================================  ======  =====  =====  =====  ======  =====
+run    RTL and flow                                      total   flops  clock  logic  repair  other
+=====  ================================================  ======  =====  =====  =====  ======  =====
+0      1.1 RTL, 1.0 flow settings                        32.18   16.26  6.44   4.49   2.18    0.45
+1      1.2 RTL (lp/), SRAM clock margin 0.3 ns           26.29   12.44  4.28   4.53   2.14    0.49
+2      run 1, placement keeps none of its own buffers,   27.39   12.53  5.12   4.59   1.88    0.85
+       leaf drivers sized for 0.15 ns sink slew
+3      run 2 without the sink slew setting               27.39   12.53  5.12   4.59   1.88    0.85
+=====  ================================================  ======  =====  =====  =====  ======  =====
+
+Figures in mW. SRAMs draw 2.18 mW and clock gates 0.18 (run 0) or 0.23 mW
+(runs 1 to 3) in every run.
+
+Run 0 is the 1.1 RTL on the new layout. It lands within 0.13 mW of the 1.1
+release (32.31 mW), so the new placement alone changes little. It failed our
+clock check after routing (skew 0.638 ns, from the SRAM clock pins at
+1.494 ns to the latest register at 2.132 ns), because the routed tree took
+the SRAM pins 0.29 ns further ahead of the registers than the estimate after
+the tree. The 1.2 settings give the SRAM clock 0.3 ns of margin to the skew
+limit in place of 0.2 ns.
+
+Run 1 is the clock-gated RTL at commit 9577235. Flip-flops fall by 3.8 mW
+and the clock network by 2.2 mW, because the stopped banks stop their leaf
+drivers too. The total of 26.29 mW meets the goal of 26.5 mW with 0.21 mW to
+spare. Its clock check passed after routing (skew 0.439 ns, registers 1.528
+to 1.739 ns). Its groups by unit and bank are in the power report of
+sts_che_lp.
+
+Run 2 tried two changes at once: placement without its own timing repair
+(about 4,000 ``rebuffer`` cells in run 1, 2.1 mW of repair buffers), and the
+tree builder's sink slew bound, to size leaf drivers from the slew that the
+clock pins need. Repair buffers fell by 0.26 mW, but the clock network rose by
+0.84 mW and other buffers by 0.36 mW. The tree of run 1 is built mostly of
+inverters (800 of size 4), that of run 2 of buffers (459 of size 8). Run 3
+took the sink slew bound out again and gave the same figures to the last
+digit, so the placement change alone turned the tree to buffers. Both changes
+were dropped, and run 1's flow stands.
+
+Not run on these layouts: the rest of the sign-off (timing with OCV at both
+corners, DRC, LVS, IR drop, equivalence of the netlist), the row of four
+copies, and the gate-level scan shift. The leaf buffers were not resized by a
+slew-driven pass of our own.

@@ -32,6 +32,28 @@ off in the same run. Release notes are in doc/ (Release 1.0, Release 1.1).
 | 1.0 macro | `signoff/sts_che.toml` | SIGNOFF PASS, and PASS with `--release` |
 | 1.0 row of four | `signoff/sts_che_row.toml` | SIGNOFF OPEN on two `tool:` rows (FAIL with `--release`) |
 
+
+## Release 1.2, in progress
+
+Release 1.2 gates the idle register banks of 1.1 with clock gates and is laid
+out again on the 1.0 outline and pins (level `sts_che_lp`). Its RTL is the
+1.1 sources with the patch set in lp/, applied by `make lp-sources` to a copy
+in build/. The locked testbench passes 12 of 12 runs on it (`make bench-lp`),
+and the command's function checks pass (coverage 99.3% of lines and 98.6% of
+branches, mutants 96.7%, 90.0% in control). `make lp-layout` builds the
+layout. The command's power check on it reads 26.29 mW at the typical corner
+on the workload, against 32.31 mW for 1.1 and a goal of 26.5 mW
+(runs/power_runs_lp.rst, run 1, commit 9577235; groups in
+runs/power_sts_che_lp.rst). CI runs its bench with coverage and mutants and
+the early check on its repaired placement.
+
+Not yet done for 1.2: its full sign-off run and release run, the row
+`sts_che_row_lp`, the hand-off set and views, our own checks on its layout
+(floorplan, equivalence, gate-level scan shift, clock insertion per corner),
+the extra tests for the weaknesses of 1.1, and the documents. `make signoff`
+still builds and signs off 1.0 and 1.1 only. The README's tables below are
+those of 1.1.
+
 ## Targets
 
 The figures are those of release 1.1, from the release run: `make signoff`
