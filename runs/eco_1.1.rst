@@ -62,8 +62,9 @@ failed:
    FAIL  electrical   13 of 19 items passed
          fail fanout/func/slow_1p08V_125C: 1 pins over; worst _22638_/Y 11 (at most 8)
 
-   eqcheck: Verdict: INCONCLUSIVE (exit 2): no-proof
-         suspect: u_tracking.full_scale$_DFFE_PP0P_ ... net at its data
+The equivalence step ended undecided, with no proof, and named the data net
+of the full-scale flag's register (``u_tracking.full_scale``) as the suspect.
+Its message is kept with the tools' log excerpts.
 
 The new loads had taken an inverter's net from 6 to 11. The undecided
 proof was a fault of the RTL patch: the full-scale compare walked four
