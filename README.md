@@ -32,7 +32,6 @@ off in the same run. Release notes are in doc/ (Release 1.0, Release 1.1).
 | 1.0 macro | `signoff/sts_che.toml` | SIGNOFF PASS, and PASS with `--release` |
 | 1.0 row of four | `signoff/sts_che_row.toml` | SIGNOFF OPEN on two `tool:` rows (FAIL with `--release`) |
 
-
 ## Release 1.2, in progress
 
 Release 1.2 gates the idle register banks of 1.1 with clock gates and is laid
@@ -51,7 +50,9 @@ Not yet done for 1.2: its full sign-off run and release run, the row
 `sts_che_row_lp`, the hand-off set and views, our own checks on its layout
 (floorplan, equivalence, gate-level scan shift, clock insertion per corner),
 the extra tests for the weaknesses of 1.1, and the documents. `make signoff`
-still builds and signs off 1.0 and 1.1 only. The README's tables below are
+still builds and signs off 1.0 and 1.1 only. In a fresh clone of commit 289b356
+on the present machine it passed 37 of 37 steps, with the verdicts of the
+table above. The README's tables below are
 those of 1.1.
 
 ## Targets
