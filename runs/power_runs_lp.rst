@@ -48,6 +48,16 @@ took the sink slew bound out again and gave the same figures to the last
 digit, so the placement change alone turned the tree to buffers. Both changes
 were dropped, and run 1's flow stands.
 
+The command's power check of run 1 (``build/signoff/lp_power_1``):
+
+.. code-block:: text
+
+   PASS  power        1 of 1 items passed
+         note: activity is counted from 0 to 323917 ns of the run's 323917
+   figures: power_mw=26.286
+
+Run 1's routed layout is drawn in ``sts_che_lp_final.png`` in this folder.
+
 Not run on these layouts: the rest of the sign-off (timing with OCV at both
 corners, DRC, LVS, IR drop, equivalence of the netlist), the row of four
 copies, and the gate-level scan shift. The leaf buffers were not resized by a

@@ -55,6 +55,14 @@ Release 1.1 at 480a0e2, 1.0 macro (13)                 sign-off  +0.798(4) 0    
 Release 1.1 at 480a0e2, 1.0 row (13)                   sign-off  -0.520    \-       -1.580    0        0     \-
 Release 1.1 at 480a0e2, macro (13)                     sign-off  +0.737(4) 0        +0.044    0        0     1.439
 Release 1.1 at 480a0e2, row (13)                       sign-off  -0.520    \-       -1.581    0        0     \-
+Release 1.1 at 289b356, 1.0 macro (14)                 sign-off  +0.798(4) 0        +0.044    0        0     1.438
+Release 1.1 at 289b356, 1.0 row (14)                   sign-off  -0.520    \-       -1.580    0        0     \-
+Release 1.1 at 289b356, macro (14)                     sign-off  +0.737(4) 0        +0.044    0        0     1.439
+Release 1.1 at 289b356, row (14)                       sign-off  -0.520    \-       -1.581    0        0     \-
+Power run 0 of 1.2: 1.1 RTL, new layout (15)           route     +0.677    0        +0.072    \-       0     \-
+Power run 1 of 1.2: gated RTL (15)                     route     +0.570    0        +0.101    \-       0     \-
+Power run 2 of 1.2: no placement buffers (15)          route     +0.692    0        +0.072    \-       0     \-
+Power run 3 of 1.2: run 2 less sink slew (15)          route     +0.692    0        +0.072    \-       0     \-
 ====================================================== ========= ========= ======== ========= ======== ===== =====
 
 (1) The synthesis estimate of the layout, not a timed placement.
@@ -118,6 +126,14 @@ set aside in two of the four macro runs.
 ``make signoff`` (37 steps, 1 hour 52 minutes) and ``make release``
 (record Release 1.1). Layouts, hand-off sets, verdicts and every figure
 equal those of (11) but the simulation times.
+
+(14) From a fresh clone of ``289b356`` on a new machine, by ``make signoff``
+(37 of 37 steps passed). No release run was made. The verdicts and the
+slack figures equal those of (13). No record of its own: the README quotes it.
+
+(15) Layouts of level ``sts_che_lp`` from ``make lp-layout`` and the
+command's power check alone. Timing is the layout's own report after
+routing. Record Power runs of the 1.2 layout, with the power by group.
 
 These times on 8 threads are from a full run from a clean build folder up
 to the repaired placement, at the time of the early sign-off check of the
