@@ -53,6 +53,7 @@ The command's power check of run 1 (``build/signoff/lp_power_1``):
 .. code-block:: text
 
    PASS  power        4 of 4 items passed, 168 s
+         note: activity comes from a run without cell delays, so glitch power is left out
          note: activity is counted from 0 to 323917 ns of the run's 323917
    figures: power_mw=26.286
 
