@@ -429,7 +429,7 @@ $(HANDOFF_OUT)/SHA256SUMS: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/sts_che
 # macro's run, whose faults check damages a copy of them.
 SIGNOFF_STEPS = layout check-floorplan equivalence power-sources reset-state scan-shift views \
     signoff-macro clock-insertion synth-row handoff check-handoff check-lef row check-row-drc check-row signoff-row \
-    $(ECO_SIGNOFF_STEPS)
+    $(ECO_SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS)
 
 .PHONY: power-sources signoff-macro signoff-row signoff
 
@@ -444,10 +444,10 @@ signoff-macro:
 signoff-row:
 	signoff run signoff/sts_che_row.toml --out $(SIGNOFF_OUT)/sts_che_row
 
-# Release runs of all four levels, a macro and its row at a time. Both
+# Release runs of all six levels, a macro and its row at a time. Both
 # macros must pass. The rows' verdicts are printed, since their open items
 # (signoff/pending) bar them from a release.
-RELEASE_PAIRS = sts_che:sts_che_row sts_che_eco1:sts_che_row_eco1
+RELEASE_PAIRS = sts_che:sts_che_row sts_che_eco1:sts_che_row_eco1 sts_che_lp:sts_che_row_lp
 .PHONY: release
 release:
 	@mkdir -p $(SIGNOFF_OUT)

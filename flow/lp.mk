@@ -67,7 +67,7 @@ lp-synth: $(LP_SRC)/applied
 	$(LP_MAKE) synth
 
 lp-layout: $(LP_SRC)/applied
-	$(LP_MAKE) layout
+	$(LP_MAKE) final gds
 
 # make lp-stage STAGE=grt stops at a stage, to judge an idea there
 lp-stage: $(LP_SRC)/applied
@@ -83,3 +83,97 @@ signoff-function-lp: $(LP_SRC)/applied
 signoff-early-lp: $(LP_SRC)/applied
 	$(LP_MAKE) repair
 	signoff run signoff/sts_che_lp.toml --early $(LP_OUT)/repair.def --out $(SIGNOFF_OUT)/early_sts_che_lp
+
+# Our own checks on the 1.2 layout, as on 1.0: clock insertion and skew
+# after the tree and after routing, floorplan and scan targets against the
+# level's own floorplan, the supply feed points, equivalence of the routed
+# netlist with the 1.2 RTL and scan shift through its chains. The checks
+# read the built files and run no layout stage, so that a fault planted in
+# a copy of the build stays in place.
+.PHONY: lp-check-clock lp-check-floorplan lp-power-sources lp-equivalence lp-scan-shift
+lp-check-clock:
+	for stage in $(CHECK_CLOCK_STAGES); do \
+	    $(OPENROAD) -python flow/check_clock.py $(LP_OUT)/$$stage.def --report $(LP_OUT)/check_clock_$$stage.txt \
+	        > $(LP_OUT)/check_clock_$$stage.log 2>&1; status=$$?; \
+	    grep -E '^(clk|reg_clk|check_clock):' $(LP_OUT)/check_clock_$$stage.log; \
+	    test $$status -eq 0 || exit 1; \
+	done
+
+lp-check-floorplan:
+	$(OPENROAD) -python flow/check_floorplan.py --floorplan $(LP_OUT)/scan.def --placed $(LP_OUT)/final.def
+
+lp-power-sources:
+	python3 flow/power_sources.py $(LP_OUT)/final.def signoff/sts_che.power.toml
+	git diff --quiet -- signoff/sts_che.power.toml || \
+	    { echo "signoff/sts_che.power.toml changed with the 1.2 layout: commit it"; exit 1; }
+
+LP_HELD = $(foreach file,final.def final.v final.odb final.gds,-o $(LP_OUT)/$(file))
+
+lp-equivalence: $(LP_SRC)/applied
+	$(LP_MAKE) $(LP_HELD) EQUIV_NETLIST=$(LP_OUT)/final.v $(EQUIV_TARGET)
+
+lp-scan-shift:
+	$(MAKE) --no-print-directory SCAN_NETLIST=$(LP_OUT)/final.v SCAN_CHAIN_LIST=$(LP_OUT)/scan_chains.txt \
+	    VERIF_OUT=build/verif_lp scan-shift
+
+# Views, hand-off set and row of release 1.2, by the 1.0 rules with the
+# level's folders
+LP_ROW_OUT = build/sts_che_row_lp
+LP_ROW_RTL_FILES = $(LP_SRC)/rtl/sts_che.sv $(LP_SRC)/rtl/sts_che_row.sv
+LP_VIEWS_OUT = build/views_lp
+LP_HANDOFF_OUT = build/handoff_lp
+LP_VIEW_MAKE = $(MAKE) --no-print-directory LAYOUT_OUT=$(LP_OUT) VIEWS_OUT=$(LP_VIEWS_OUT) HANDOFF_OUT=$(LP_HANDOFF_OUT) \
+    ROW_RTL_FILES="$(LP_ROW_RTL_FILES)" \
+    HANDOFF_SDC_OUT=build/handoff_sdc_lp ROW_OUT=$(LP_ROW_OUT) INSERTION_OUT=build/clock_insertion_lp \
+    INSERTION_SPEF_DIR=$(SIGNOFF_OUT)/sts_che_lp/parasitics
+.PHONY: lp-views lp-handoff lp-check-handoff lp-check-lef lp-clock-insertion lp-compare-lef lp-row lp-check-row \
+    lp-check-row-drc signoff-early-row-lp signoff-function-row-lp
+
+lp-views: $(LP_SRC)/applied
+	$(LP_VIEW_MAKE) views
+
+lp-handoff: $(LP_SRC)/applied
+	$(LP_VIEW_MAKE) handoff
+
+lp-check-handoff: $(LP_SRC)/applied
+	$(LP_VIEW_MAKE) check-handoff
+
+lp-check-lef: $(LP_SRC)/applied
+	$(LP_VIEW_MAKE) check-lef
+
+lp-clock-insertion: $(LP_SRC)/applied
+	$(LP_VIEW_MAKE) clock-insertion
+
+# The 1.2 LEF against the 1.0 one of the same run: the chip takes 1.2 as a
+# drop-in, so size and pins must be the same
+lp-compare-lef: $(HANDOFF_OUT)/sts_che.lef $(LP_HANDOFF_OUT)/sts_che.lef flow/compare_lef.py
+	python3 flow/compare_lef.py $(HANDOFF_OUT)/sts_che.lef $(LP_HANDOFF_OUT)/sts_che.lef
+
+lp-row: $(LP_SRC)/applied
+	$(LP_VIEW_MAKE) synth-row row
+
+lp-check-row: $(LP_SRC)/applied
+	$(LP_VIEW_MAKE) check-row
+
+lp-check-row-drc: $(LP_SRC)/applied
+	$(LP_VIEW_MAKE) check-row-drc
+
+signoff-function-row-lp: $(LP_SRC)/applied
+	signoff run signoff/sts_che_row_lp.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_sts_che_row_lp
+
+signoff-early-row-lp: $(LP_SRC)/applied
+	$(MAKE) --no-print-directory ROW_OUT=$(LP_ROW_OUT) ROW_RTL_FILES="$(LP_ROW_RTL_FILES)" $(LP_ROW_OUT)/synth.v
+	signoff run signoff/sts_che_row_lp.toml --early $(LP_ROW_OUT)/synth.v --out $(SIGNOFF_OUT)/early_sts_che_row_lp
+
+# Sign-off of release 1.2, after 1.0 and 1.1 in make signoff. The views come
+# before the macro's run, whose faults check damages a copy of them.
+.PHONY: signoff-lp signoff-row-lp
+LP_SIGNOFF_STEPS = lp-layout lp-check-clock lp-check-floorplan lp-power-sources lp-equivalence lp-reset-state \
+    lp-scan-shift bench-lp lp-views signoff-lp lp-clock-insertion lp-handoff lp-check-handoff lp-check-lef \
+    lp-compare-lef lp-row lp-check-row-drc lp-check-row signoff-row-lp
+
+signoff-lp:
+	signoff run signoff/sts_che_lp.toml --out $(SIGNOFF_OUT)/sts_che_lp
+
+signoff-row-lp:
+	signoff run signoff/sts_che_row_lp.toml --out $(SIGNOFF_OUT)/sts_che_row_lp

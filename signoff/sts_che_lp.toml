@@ -5,6 +5,7 @@ include = [
   "signoff/sts_che_lp.limits.toml",
   "signoff/sts_che.power.toml",
   "signoff/sts_che_lp.frozen.toml",
+  "signoff/sts_che_lp.faults.toml",
 ]
 design = "designs/sts_che_lp.json"
 
