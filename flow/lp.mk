@@ -177,3 +177,10 @@ signoff-lp:
 
 signoff-row-lp:
 	signoff run signoff/sts_che_row_lp.toml --out $(SIGNOFF_OUT)/sts_che_row_lp
+
+# Where each clock gate stands against the bank that it clocks, on the
+# routed layout. A report: the tree builder places the gates.
+.PHONY: lp-clock-gates
+lp-clock-gates:
+	$(OPENROAD) -python flow/clock_gates.py $(LP_OUT)/final.def --report $(LP_OUT)/clock_gates.tsv \
+	    > $(LP_OUT)/clock_gates.log 2>&1; status=$$?; grep '^clock gates:' $(LP_OUT)/clock_gates.log || tail -5 $(LP_OUT)/clock_gates.log; exit $$status
