@@ -58,3 +58,34 @@ $(EQUIV_DIR)/passed: $(OUT)/equivalence.stamp
 
 # The row's netlist: the copies stay black boxes.
 RUN_SYNTH_ROW = $(SYNTH_TOOL) --run-record $(ROW_OUT)/synth.run.json tools/synth_row.tcl
+
+# Release 1.2 against release 1.1, both from their sources. The 1.2 RTL is
+# synthesized into the step's own folder, and that netlist is proved against
+# a reference of the 1.1 RTL. Scan enable and test mode are held at 0.
+LP_RTL_EQUIV_DIR = build/eq_lp_vs_eco
+LP_RTL_EQUIV_HELD = scan_en test_mode
+LP_RTL_EQUIV_THREADS = 4
+LP_RTL_EQUIV_WALL = 1080
+equiv_constants = $(subst :,: ,$(subst $(space),$(comma)$(space),$(foreach item,$(1),$(item):0)))
+
+.PHONY: lp-rtl-equivalence
+lp-rtl-equivalence: eco-sources lp-sources
+	rm -rf $(LP_RTL_EQUIV_DIR)
+	mkdir -p $(LP_RTL_EQUIV_DIR)/synth $(LP_RTL_EQUIV_DIR)/in
+	SYNTH_DIR=$(LP_RTL_EQUIV_DIR)/synth SYNTH_THREADS=$(LP_RTL_EQUIV_THREADS) RTL_FILES="$(LP_RTL_FILES)" \
+	    $(SYNTH_TOOL) --run-record $(LP_RTL_EQUIV_DIR)/synth/synth.run.json tools/synth.tcl \
+	    > $(LP_RTL_EQUIV_DIR)/synth.log 2>&1 || { tail -20 $(LP_RTL_EQUIV_DIR)/synth.log; exit 1; }
+	$(SYNTH_TOOL) ref --top $(DESIGN_NAME) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) \
+	    $(foreach port,$(EQUIV_REMOVED),--remove-port $(port)) \
+	    --findings $(LP_RTL_EQUIV_DIR)/in/ref.findings -o $(LP_RTL_EQUIV_DIR)/in/ref.v $(ECO_RTL_FILES) \
+	    > $(LP_RTL_EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(LP_RTL_EQUIV_DIR)/ref.log; exit 1; }
+	python3 tools/eqcheck_netlist.py --remove $(EQUIV_REMOVED) -- $(LP_RTL_EQUIV_DIR)/synth/synth.v $(LP_RTL_EQUIV_DIR)/in/net.v
+	cp -r $(LP_RTL_EQUIV_DIR)/synth/synth_stages $(LP_RTL_EQUIV_DIR)/in/stages
+	sed -e "s|@TOP@|$(DESIGN_NAME)|g" \
+	    -e "s|@LIBS@|$(call equiv_list,$(realpath $(SLOW_LIB_FILES)))|" \
+	    -e "s|@CLOCKS@|$(call equiv_list,$(EQUIV_CLOCKS))|" \
+	    -e "s|@HELD@|$(call equiv_constants,$(LP_RTL_EQUIV_HELD))|" \
+	    -e "s|@THREADS@|$(LP_RTL_EQUIV_THREADS)|" -e "s|@WALL@|$(LP_RTL_EQUIV_WALL)|" \
+	    tools/eqcheck_releases.yaml > $(LP_RTL_EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(LP_RTL_EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml > check.log 2>&1; \
+	    status=$$?; tail -5 check.log; echo "$(EQUIV_TOOL) exit $$status"; test $$status -eq 0
