@@ -63,6 +63,9 @@ Power run 0 of 1.2: 1.1 RTL, new layout (15)           route     +0.677    0    
 Power run 1 of 1.2: gated RTL (15)                     route     +0.570    0        +0.101    \-       0     \-
 Power run 2 of 1.2: no placement buffers (15)          route     +0.692    0        +0.072    \-       0     \-
 Power run 3 of 1.2: run 2 less sink slew (15)          route     +0.692    0        +0.072    \-       0     \-
+Power run 4 of 1.2: leaf slew aim 150 ps (15)          route     +0.718    0        +0.088    \-       0     \-
+Power run 5 of 1.2: every gate at its bank (15)        route     +0.661    0        +0.051    \-       0     \-
+Power run 6 of 1.2: gates outside banks moved (15)     route     +0.630    0        +0.062    \-       0     \-
 ====================================================== ========= ========= ======== ========= ======== ===== =====
 
 (1) The synthesis estimate of the layout, not a timed placement.
