@@ -235,7 +235,7 @@ signoff-early-row: $(ROW_OUT)/synth.v
 # Every CI check runs even when an earlier one fails; the last line counts them.
 CI_CHECKS = model-check signoff-function signoff-function-row ci-flow signoff-early signoff-early-row \
     signoff-function-eco signoff-function-row-eco signoff-early-eco signoff-early-row-eco \
-    signoff-function-lp signoff-early-lp
+    signoff-function-lp signoff-early-lp signoff-function-row-lp signoff-early-row-lp
 
 ci:
 	@passed=0; failed=0; \

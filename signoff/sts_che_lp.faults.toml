@@ -3,18 +3,20 @@
 # run no layout stage.
 
 # Clock insertion and skew, after the tree and after routing. One SRAM
-# clock pin hangs behind a delay cell, about 0.6 ns later than its
-# neighbours, which the skew limit must catch.
+# clock pin hangs behind two delay cells, about 1.2 ns later than its
+# neighbours, which the skew limit must catch. The 1.2 tree takes that pin
+# 0.39 ns ahead of the latest register, so one cell, as at 1.0, left the
+# skew at 0.583 ns after routing.
 [[fault]]
 name = "late_sram_clock_cts"
-build = "make -f Makefile -f tests/faults/faults.mk OUT=build/sts_che_lp fault-late-sram-clock FAULT_STAGE=cts"
+build = "make -f Makefile -f tests/faults/faults.mk OUT=build/sts_che_lp fault-late-sram-clock FAULT_STAGE=cts FAULT_DELAY_CELLS=2"
 command = "make NUM_CORES=4 CHECK_CLOCK_STAGES=cts lp-check-clock"
 says = "check_clock: FAIL clk skew"
 needs = ["build/sts_che_lp/cts.def"]
 
 [[fault]]
 name = "late_sram_clock_final"
-build = "make -f Makefile -f tests/faults/faults.mk OUT=build/sts_che_lp fault-late-sram-clock FAULT_STAGE=final"
+build = "make -f Makefile -f tests/faults/faults.mk OUT=build/sts_che_lp fault-late-sram-clock FAULT_STAGE=final FAULT_DELAY_CELLS=2"
 command = "make NUM_CORES=4 CHECK_CLOCK_STAGES=final lp-check-clock"
 says = "check_clock: FAIL clk skew"
 needs = ["build/sts_che_lp/final.def"]

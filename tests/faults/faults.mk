@@ -7,10 +7,12 @@ FAULT_OPENROAD = openroad -no_init -no_splash -threads $(FAULT_THREADS) -exit
 
 .PHONY: fault-late-sram-clock fault-seam-arc
 
-# One SRAM clock pin behind a delay cell, in the DEF of FAULT_STAGE
+# One SRAM clock pin behind FAULT_DELAY_CELLS delay cells, in the DEF of
+# FAULT_STAGE
 FAULT_STAGE ?= cts
+FAULT_DELAY_CELLS ?= 1
 fault-late-sram-clock:
-	$(FAULT_OPENROAD) -python tests/faults/late_sram_clock.py $(OUT)/$(FAULT_STAGE).def
+	$(FAULT_OPENROAD) -python tests/faults/late_sram_clock.py $(OUT)/$(FAULT_STAGE).def --count $(FAULT_DELAY_CELLS)
 
 # The slow view's arc of one seam pin scaled, and the seam paths timed
 # again from the views at that corner. The view's own sources are held
