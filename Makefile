@@ -449,7 +449,7 @@ signoff-row:
 # (signoff/pending) bar them from a release.
 RELEASE_PAIRS = sts_che:sts_che_row sts_che_eco1:sts_che_row_eco1 sts_che_lp:sts_che_row_lp
 .PHONY: release
-release:
+release: extra-sources
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	for pair in $(RELEASE_PAIRS); do \
@@ -479,3 +479,4 @@ include flow/eco.mk
 
 # Release 1.2, the clock-gated new layout
 include flow/lp.mk
+include flow/extra.mk

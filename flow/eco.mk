@@ -57,16 +57,16 @@ start-checksums: $(OUT)/final.def $(OUT)/final.gds
 # Sign-off runs of the ECO levels that CI makes, on the patched sources and
 # the ECO's synthesis
 .PHONY: signoff-function-eco signoff-function-row-eco signoff-early-eco signoff-early-row-eco
-signoff-function-eco: $(ECO_SRC)/applied
+signoff-function-eco: $(ECO_SRC)/applied extra-sources
 	signoff run signoff/sts_che_eco1.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_sts_che_eco1
 
-signoff-function-row-eco: $(ECO_SRC)/applied
+signoff-function-row-eco: $(ECO_SRC)/applied extra-sources
 	signoff run signoff/sts_che_row_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_sts_che_row_eco1
 
-signoff-early-eco: eco-synth
+signoff-early-eco: eco-synth extra-sources
 	signoff run signoff/sts_che_eco1.toml --early $(ECO_OUT)/synth.v --out $(SIGNOFF_OUT)/early_sts_che_eco1
 
-signoff-early-row-eco: $(ECO_SRC)/applied
+signoff-early-row-eco: $(ECO_SRC)/applied extra-sources
 	$(MAKE) --no-print-directory ROW_OUT=$(ECO_ROW_OUT) ROW_RTL_FILES="$(ECO_ROW_RTL_FILES)" $(ECO_ROW_OUT)/synth.v
 	signoff run signoff/sts_che_row_eco1.toml --early $(ECO_ROW_OUT)/synth.v --out $(SIGNOFF_OUT)/early_sts_che_row_eco1
 
@@ -191,13 +191,13 @@ endif
 # Sign-off of the ECO levels, after the 1.0 levels in make signoff
 .PHONY: signoff-eco signoff-row-eco compare-lef
 ECO_SIGNOFF_STEPS = check-start eco eco-frozen eco-check-clock eco-check-floorplan eco-equivalence eco-reset-state \
-    eco-scan-shift bench-eco eco-views signoff-eco eco-clock-insertion eco-handoff eco-check-handoff eco-check-lef \
-    compare-lef eco-row eco-check-row-drc eco-check-row signoff-row-eco
+    eco-scan-shift bench-eco extra-gates-eco-final eco-views signoff-eco eco-clock-insertion eco-handoff eco-check-handoff eco-check-lef \
+    compare-lef eco-row extra-gates-row-eco-final eco-check-row-drc eco-check-row signoff-row-eco
 
-signoff-eco:
+signoff-eco: extra-sources
 	signoff run signoff/sts_che_eco1.toml --out $(SIGNOFF_OUT)/sts_che_eco1
 
-signoff-row-eco:
+signoff-row-eco: extra-sources
 	signoff run signoff/sts_che_row_eco1.toml --out $(SIGNOFF_OUT)/sts_che_row_eco1
 
 # The 1.1 LEF against the 1.0 one of the same run

@@ -77,10 +77,10 @@ lp-stage: $(LP_SRC)/applied
 # coverage and mutants on the 1.2 RTL, and the early check on its
 # repaired placement
 .PHONY: signoff-function-lp signoff-early-lp
-signoff-function-lp: $(LP_SRC)/applied
+signoff-function-lp: $(LP_SRC)/applied extra-sources
 	signoff run signoff/sts_che_lp.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_sts_che_lp
 
-signoff-early-lp: $(LP_SRC)/applied
+signoff-early-lp: $(LP_SRC)/applied extra-sources
 	$(LP_MAKE) repair
 	signoff run signoff/sts_che_lp.toml --early $(LP_OUT)/repair.def --out $(SIGNOFF_OUT)/early_sts_che_lp
 
@@ -158,10 +158,10 @@ lp-check-row: $(LP_SRC)/applied
 lp-check-row-drc: $(LP_SRC)/applied
 	$(LP_VIEW_MAKE) check-row-drc
 
-signoff-function-row-lp: $(LP_SRC)/applied
+signoff-function-row-lp: $(LP_SRC)/applied extra-sources
 	signoff run signoff/sts_che_row_lp.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_sts_che_row_lp
 
-signoff-early-row-lp: $(LP_SRC)/applied
+signoff-early-row-lp: $(LP_SRC)/applied extra-sources
 	$(MAKE) --no-print-directory ROW_OUT=$(LP_ROW_OUT) ROW_RTL_FILES="$(LP_ROW_RTL_FILES)" $(LP_ROW_OUT)/synth.v
 	signoff run signoff/sts_che_row_lp.toml --early $(LP_ROW_OUT)/synth.v --out $(SIGNOFF_OUT)/early_sts_che_row_lp
 
@@ -169,13 +169,13 @@ signoff-early-row-lp: $(LP_SRC)/applied
 # before the macro's run, whose faults check damages a copy of them.
 .PHONY: signoff-lp signoff-row-lp
 LP_SIGNOFF_STEPS = lp-layout lp-check-clock lp-check-floorplan lp-power-sources lp-equivalence lp-reset-state \
-    lp-scan-shift bench-lp lp-views signoff-lp lp-clock-insertion lp-handoff lp-check-handoff lp-check-lef \
-    lp-compare-lef lp-row lp-check-row-drc lp-check-row signoff-row-lp
+    lp-scan-shift bench-lp extra-gates-lp-final lp-views signoff-lp lp-clock-insertion lp-handoff lp-check-handoff lp-check-lef \
+    lp-compare-lef lp-row extra-gates-row-lp-final lp-check-row-drc lp-check-row signoff-row-lp
 
-signoff-lp:
+signoff-lp: extra-sources
 	signoff run signoff/sts_che_lp.toml --out $(SIGNOFF_OUT)/sts_che_lp
 
-signoff-row-lp:
+signoff-row-lp: extra-sources
 	signoff run signoff/sts_che_row_lp.toml --out $(SIGNOFF_OUT)/sts_che_row_lp
 
 # Where each clock gate stands against the bank that it clocks, on the

@@ -13,6 +13,14 @@ synth = "build/sts_che_eco1/synth.v"
 def = "build/sts_che_eco1/final.def"
 gds = "build/sts_che_eco1/final.gds"
 
+# Tests of our own beyond the twelve runs, in a copy of the release bench
+# that make extra-sources writes. They count for coverage and mutants.
+[[extra_bench]]
+top = "sts_che_extra_tb"
+files = ["build/eco1_src/tb/sram_rules.sv", "build/extra/eco1/sts_che_extra_tb.sv"]
+inc = ["tests/extra"]
+plusargs = ["+test=full_scale_parts", "+test=full_scale_ignored"]
+
 # Kit SRAMs. They simulate as the kit's behavioural cores inside our own
 # models, which carry the testbench's monitors on every port.
 [[macro]]

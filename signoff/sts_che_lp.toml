@@ -14,6 +14,14 @@ synth = "build/sts_che_lp/synth.v"
 def = "build/sts_che_lp/final.def"
 gds = "build/sts_che_lp/final.gds"
 
+# Tests of our own beyond the twelve runs, in a copy of the release bench
+# that make extra-sources writes. They count for coverage and mutants.
+[[extra_bench]]
+top = "sts_che_extra_tb"
+files = ["build/lp_src/tb/sram_rules.sv", "build/extra/lp/sts_che_extra_tb.sv"]
+inc = ["tests/extra"]
+plusargs = ["+test=full_scale_parts", "+test=full_scale_ignored"]
+
 # Kit SRAMs. They simulate as the kit's behavioural cores inside our own
 # models, which carry the testbench's monitors on every port.
 [[macro]]

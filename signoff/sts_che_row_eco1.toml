@@ -13,6 +13,14 @@ synth = "build/sts_che_row_eco1/synth.v"
 def = "build/sts_che_row_eco1/final.def"
 gds = "build/sts_che_row_eco1/final.gds"
 
+# A row case of our own that reaches full scale, in a copy of the release
+# row bench that make extra-sources writes
+[[extra_bench]]
+top = "sts_che_row_extra_tb"
+files = ["build/extra/eco1/sts_che_row_extra_tb.sv"]
+inc = ["tests/extra"]
+plusargs = ["+test=row_full_scale"]
+
 # the hardened copy, as handed off
 [[macro]]
 name = "sts_che"
