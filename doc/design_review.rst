@@ -124,3 +124,71 @@ C7   minor    A packet sync during the integrity pass comes    The frame carries
               after pass 2 of every segment, so the frame      whatever the number checked (interface,
               cannot carry a partial flag.                     Requests that meet).
 ==== ======== ================================================ ================================================ ==========================
+
+Release 1.2 power plan
+----------------------
+
+The power recovery plan of release 1.2 (the 1.1 function with its idle
+register banks behind clock gates, on a new layout) was read against the
+requirements, the release 1.0 RTL, the 1.1 patch and the measured power
+split. The cases below are the ones it found, with what the plan does now.
+
+==== ======== ================================================ ================================================ ==========================
+Case Severity Failing case                                     Fix, or reason for none                          Covered by
+==== ======== ================================================ ================================================ ==========================
+P1   serious  The largest bank of the first plan, the tracking That bank is dropped. The estimate is rebuilt    power report by bank duty
+              multiplier pipeline and pair sums (about 580     from each bank's duty on the workload, the       (Power of sts_che_eco1,
+              flops, 2.2 mW), already sits behind gates that   tracking registers loaded once a segment and     and Power of sts_che_lp,
+              its valid stages open, and it is busy while      leaf sizing are added, and the goal is 26.5 mW.  Register banks, with the
+              clocked. The named banks without it save about                                                    multiplier banks gated in
+              5.2 mW at the workload's duty, so 1.2 lands near                                                  both). Run 1 of Power runs
+              27.1 mW against the first goal of 26.0 mW.                                                        of the 1.2 layout reads
+                                                                                                                26.29 mW
+P2   serious  With the read registers' gates opened by         Each read register's gate opens on the read      ``bist`` on the 1.2 RTL
+              functional reads only, a BIST read of a segment  strobe as the macro sees it after its BIST       (``make bench-lp``) and on
+              SRAM reaches DOUT, but ``read_data`` keeps the   select, port by port, from a flop that registers the 1.2 netlists in the
+              last integrity word and ``bist_rdata`` fails its it (specification, Clock gating).                gate-level runs of the
+              check four cycles after the read. BIST runs with                                                  sign-off of ``sts_che_lp``
+              ``test_mode`` at 0, so the scan force never                                                       (synthesized and routed,
+              opens the gate.                                                                                   both pass)
+P3   serious  One gate over the whole BIST port stops its own  The control flops stay on the free-running       as P2
+              sequencer. Opened by ``bist_en`` or the quiet    clock. The address, data, mask and select flops
+              stages, it closes on the edge at which ``q4``    are gated by ``bist_en`` or BIST active, and the
+              and ``sram_quiet`` would clear, so the control   read data by its read stage.
+              stays idle and every SRAM enable stays low.
+              Opened by the registered active flag, it never
+              lets BIST start.
+P4   minor    The plan's power split left out other buffers    The group (0.8 mW) is added.                     power report by group
+              and inverters, so its groups did not add up to                                                    (Power of sts_che_eco1 and
+              the 32.3 mW measured for 1.1.                                                                     Power of sts_che_lp, By
+                                                                                                                group), whose groups add
+                                                                                                                up to the total
+P5   minor    Behind gates the read registers get new clock    The lead is measured again on the first 1.2      clock check after routing,
+              leaves, so the early SRAM clock's lead over the  tree.                                            run 1 of Power runs of the
+              register leaves, measured on the 1.0 tree (0.34                                                   1.2 layout (skew 0.439
+              to 0.42 ns), says nothing of the 1.2 tree.                                                        ns); the sign-off layout
+                                                                                                                is that layout rebuilt
+P6   minor    The locked bench has the command's twelve runs,  New tests go in files of their own, and a test   extra bench: three tests
+              and an extra bench counts for coverage and       that must pass at gate level also runs in a      of our own, run by the
+              mutants only and never runs on the netlist, so a gate-level script of our own.                    sign-off on the RTL and by
+              new test placed there would go unchecked at gate                                                  ``make extra-gates-lp-final``
+              level.                                                                                            and ``extra-gates-row-lp-
+                                                                                                                final`` on the routed
+                                                                                                                netlist
+P7   minor    A top module renamed after the new level would   ``sts_che_lp`` is a level name only, and the top ``make bench-lp`` and
+              not drop into the chip in place of ``sts_che``.  module stays ``sts_che``.                        ``make lp-layout`` build
+                                                                                                                ``sts_che`` from the 1.2
+                                                                                                                sources
+P8   minor    A new ID for 1.2 would tell software of a change ``ID`` stays 0x43484502, because software sees   ``registers``,
+              that it cannot see.                              no change. The chip's revision register and the  ``reset_compute``,
+                                                               hand-off checksums tell the releases apart.      ``reset_register`` and
+                                                                                                                ``full_scale_syncs`` read
+                                                                                                                the ID on the 1.2 RTL
+                                                                                                                (``make bench-lp``). The
+                                                                                                                1.2 hand-off checksums are
+                                                                                                                in the release note
+P9   minor    Gating the input stage's unused delay stages by  Not gated in 1.2. Gating them needs a specified  Power of sts_che_lp,
+              row position changes which samples a copy takes  rule and a test of its own.                      Register banks:
+              in the first cycles after a row-position write.                                                   ``u_input.delay_line``
+                                                                                                                (144 flops) without a gate
+==== ======== ================================================ ================================================ ==========================

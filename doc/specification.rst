@@ -15,7 +15,8 @@ The ports, registers and result frame are in the interface description. The
 bit-exact reference model is ``model/che_model.py``. Where this text and the
 model differ, the difference is a bug in one of them, and this text decides.
 This text describes release 1.1, which adds the full-scale flag (section
-Pass 2: rotate and combine) to release 1.0.
+Pass 2: rotate and combine) to release 1.0. Release 1.2 keeps that function
+and puts more of its registers behind clock gates (section Clock gating).
 
 Data flow
 ---------
@@ -681,6 +682,109 @@ Every clock gate is ``che_clock_gate``, a wrapper around the kit's
 sg13g2_slgcp_1 with its scan enable on ``scan_en``. The dump bank, each half
 of each group of eight lags, the CORDIC and loop registers, the register
 file and the readout buffer are gated.
+
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.2 is the function of release 1.1 with its idle register banks
+behind clock gates. It adds 22 gates to the 55 of release 1.1. A bank gets a
+gate of its own when it has at least eight flops and its enable is a flop or
+a few gates. Each gate is open at every edge at which the 1.1 register could
+change, so a closed gate drops only edges that would load the value already
+held. Where 1.1 loaded the bank on the same condition, the gate replaces its
+load-enable mux. The BIST access registers are the one exception, and the
+table gives the reason. In the gate names, m numbers the SRAM, s the result
+slot and f the field. Reset is the compute reset.
+
+=================================== ======================== ====== ============================== ======================================
+Gate                                Bank                     Flops  Open when                      Why the bank holds while closed
+=================================== ======================== ====== ============================== ======================================
+``u_segment_mem[m].u_read_gate``    ``read_data``            4 x 64 the cycle after a read of that DOUT changes only at an edge that
+                                                                    SRAM, functional or BIST       reads, so 1.1 took the same word again
+                                                                    (``read_taken``)               on every other edge
+``u_combined_mem[m].u_a_read_gate`` ``a_read_data``          2 x 32 the cycle after a port A read  as for ``read_data``
+                                                                    (``a_read_taken``)
+``u_combined_mem[m].u_b_read_gate`` ``b_read_data``          2 x 32 the cycle after a port B read  as for ``read_data``
+                                                                    (``b_read_taken``)
+``u_dump.u_pair_gate``              ``dump_data``            48     the cycle after the pair       its read mux changes only after those
+                                                                    number or the bank was loaded  loads, and in reset, which clears the
+                                                                    (``pair_loaded``,              pair number without an edge. 1.1
+                                                                    ``captured``), and in reset    loaded it on every edge
+``u_bist.u_port_gate``              ``sram_bist_addr``,      151    ``bist_en``, or BIST active    1.1 loaded them on every edge. The
+                                    ``sram_bist_wdata``,            (any of ``q1`` to ``q4``)      SRAMs take them only while their BIST
+                                    ``sram_bist_mask``,                                            enable (``q2``) is 1, and the select
+                                    ``select1``,                                                   steers only BIST reads, which return
+                                    ``select2``, ``source``                                        inside the open window. While BIST is
+                                                                                                   off they keep their last value, where
+                                                                                                   1.1 followed the pins
+``u_bist.u_rdata_gate``             ``bist_rdata``           64     read stage 3 (``read3``), and  1.1 loaded it on ``read3`` only
+                                                                    in reset
+``u_control.u_packet_gate``         ``packet_number``,       72     an accepted packet sync        1.1 loaded them on ``packet_accept``
+                                    ``next_packet``, ``k1``,        (``packet_accept``), and in    only
+                                    ``k2``, ``threshold1``          reset
+                                    to ``threshold3``
+``u_tracking.u_segment_gate``       ``segment_index``,       8      the start of a segment update  1.1 loaded them on ``segment_start``
+                                    ``segment_final``,              (``segment_start``), and in    only
+                                    ``segment_slot``                reset
+``u_readout.g_slot[s].u_gate``      the slot's packet        2 x 23 a frame released into that     1.1 wrote a slot only when a frame was
+                                    number, segment count,          slot                           released into it
+                                    checked count and
+                                    full-scale flag
+``u_registers.u_held_gate``         ``held_write``,          41     port idle, ``cfg_req`` high    1.1 copied the host's bus on the same
+                                    ``held_addr``,                  and no compute reset seen      condition
+                                    ``held_wdata``
+                                    (``reg_clk``)
+``u_registers.u_rdata_gate``        ``cfg_rdata``            32     port waiting, synchronized     1.1 took the read data on the same
+                                    (``reg_clk``)                   acknowledge seen and no        condition
+                                                                    compute reset seen
+``u_registers.g_count[f].u_gate``   field f of ``COUNTS``    4 x 8  a write that clears the field, 1.1 changed a field only then
+                                                                    or its event while the field
+                                                                    is below 0xFF, and in reset
+``u_registers.u_latency_gate``      ``latency_longest``,     16     a write to ``LATENCY`` or the  1.1 changed them only then, and its
+                                    ``latency_last``                end of a segment update        conditions stay inside the block
+                                                                    (``segment_done``), and in
+                                                                    reset
+=================================== ======================== ====== ============================== ======================================
+
+Together the new gates hold 894 flops. The gates of banks with a reset also
+open while it is asserted. So does the gate of ``dump_data``, which has no
+reset, so that the register follows the pair number, which the reset clears
+without a clock edge. Ten new flops on the free-running clock register the
+strobes that open the read and pair gates.
+
+The SRAM read registers take DOUT with nothing on their D pins, as in 1.1.
+Their gates open on the read strobe as the macro sees it after its BIST
+select, port by port. With the SRAM's BIST enable at 1 the strobe is that
+port's BIST_MEN and BIST_REN, and otherwise its functional MEN and REN, both
+after the forcing by ``test_mode`` and the quiet window. A flop registers the
+strobe and opens the gate for the edge at which the word is on DOUT, so a
+read presented in cycle t is still in the read register in cycle t + 2.
+BIST runs with ``test_mode`` at 0, so the scan force never opens these
+gates for it. A strobe taken from functional reads alone would leave the
+last functional word in the register, and ``bist_rdata`` would return it.
+
+In ``che_bist`` the control flops stay on the free-running clock: the
+stages ``q1`` to ``q4``, ``bist_start``, ``sram_quiet``, the SRAM enables
+(``sram_bist_men``, ``sram_bist_wen``, ``sram_bist_ren``) and the read
+stages ``read2`` and ``read3``. They start and end BIST, and a gate opened
+by any of them would stop the flops that open it. The address, data, mask
+and select flops are gated by ``bist_en`` or BIST active, and the read data
+by its read stage.
+
+Every new gate has its scan enable on ``scan_en`` and is forced on in
+shift, as the gates of 1.1 are.
+
+The input stage's delay line (``u_input.delay_line``, 144 flops) stays on
+the free-running clock, although the row position leaves some of its stages
+unused. A stopped stage would hold old samples. A copy moved from position
+0 to position 2, for example, would take those in its first cycles at the
+new position, where 1.1 takes the samples of the cycles just before. Gating
+these stages therefore needs a rule of its own here and a test.
+
+Release 1.2 differs from release 1.1 in no port, register, ID or frame, bit
+for bit and cycle for cycle. ``ID`` stays 0x43484502, because software sees
+no change. The hand-off checksums and the chip's own revision register tell
+the two releases apart.
 
 Floorplan
 ---------
