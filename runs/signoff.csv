@@ -27,6 +27,20 @@ sts_che_eco1,setup_slack_ns,0.737324
 sts_che_eco1,synth_cells,27910
 sts_che_eco1,timed_endpoints,25820
 sts_che_eco1,wire_length_um,2.82004e+06
+sts_che_lp,bench_segment_update_cycles,109
+sts_che_lp,cell_area_um2,641418
+sts_che_lp,core_area_um2,2.55404e+06
+sts_che_lp,die_area_um2,2.62294e+06
+sts_che_lp,excepted_endpoints,1454
+sts_che_lp,exceptions,28
+sts_che_lp,hold_slack_ns,0.058314
+sts_che_lp,max_delays_ns,54.053
+sts_che_lp,period_ns,8.012
+sts_che_lp,power_mw,26.2863
+sts_che_lp,setup_slack_ns,0.435834
+sts_che_lp,synth_cells,27431
+sts_che_lp,timed_endpoints,25896
+sts_che_lp,wire_length_um,2.85384e+06
 sts_che_row,cell_area_um2,0
 sts_che_row,core_area_um2,1.04917e+07
 sts_che_row,die_area_um2,1.04917e+07
@@ -53,3 +67,16 @@ sts_che_row_eco1,setup_slack_ns,-0.520349
 sts_che_row_eco1,synth_cells,0
 sts_che_row_eco1,timed_endpoints,3112
 sts_che_row_eco1,wire_length_um,826.08
+sts_che_row_lp,cell_area_um2,0
+sts_che_row_lp,core_area_um2,1.04917e+07
+sts_che_row_lp,die_area_um2,1.04917e+07
+sts_che_row_lp,excepted_endpoints,32
+sts_che_row_lp,exceptions,12
+sts_che_row_lp,hold_slack_ns,-1.22231
+sts_che_row_lp,max_delays_ns,54.053
+sts_che_row_lp,period_ns,8.012
+sts_che_row_lp,power_mw,105.145
+sts_che_row_lp,setup_slack_ns,-0.018272
+sts_che_row_lp,synth_cells,0
+sts_che_row_lp,timed_endpoints,3112
+sts_che_row_lp,wire_length_um,826.08
