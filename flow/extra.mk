@@ -2,7 +2,8 @@
 
 EXTRA_OUT = build/extra
 EXTRA_CASES = $(EXTRA_OUT)/cases
-EXTRA_TESTS = full_scale_parts full_scale_ignored
+EXTRA_TESTS = full_scale_parts full_scale_ignored loop_gains count_saturation
+EXTRA_INCLUDES = tests/extra/full_scale_tests.svh tests/extra/survivor_tests.svh
 EXTRA_ROW_TESTS = row_full_scale
 
 .PHONY: extra-cases extra-sources extra-bench-eco extra-bench-lp extra-row-eco extra-row-lp
@@ -44,12 +45,12 @@ EXTRA_VERILATOR = $(BENCH_VERILATOR) -Itests/extra
 ECO_ROW_BENCH_RTL = $(call bench_files,designs/sts_che_row_eco1.json)
 LP_ROW_BENCH_RTL = $(call bench_files,designs/sts_che_row_lp.json)
 
-$(EXTRA_OUT)/eco1/top/sts_che_extra_tb: $(EXTRA_OUT)/eco1/sts_che_extra_tb.sv tests/extra/full_scale_tests.svh
+$(EXTRA_OUT)/eco1/top/sts_che_extra_tb: $(EXTRA_OUT)/eco1/sts_che_extra_tb.sv $(EXTRA_INCLUDES)
 	@mkdir -p $(@D)
 	$(EXTRA_VERILATOR) --top-module sts_che_extra_tb -Mdir $(@D) -o $(@F) $(ECO_SRC)/tb/sram_rules.sv $< \
 	    $(ECO_RTL_FILES) $(ECO_BENCH_MODELS) > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
 
-$(EXTRA_OUT)/lp/top/sts_che_extra_tb: $(EXTRA_OUT)/lp/sts_che_extra_tb.sv tests/extra/full_scale_tests.svh
+$(EXTRA_OUT)/lp/top/sts_che_extra_tb: $(EXTRA_OUT)/lp/sts_che_extra_tb.sv $(EXTRA_INCLUDES)
 	@mkdir -p $(@D)
 	$(EXTRA_VERILATOR) --top-module sts_che_extra_tb -Mdir $(@D) -o $(@F) $(LP_SRC)/tb/sram_rules.sv $< \
 	    $(LP_RTL_FILES) $(LP_BENCH_MODELS) > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }

@@ -20,7 +20,7 @@ gds = "build/sts_che_lp/final.gds"
 top = "sts_che_extra_tb"
 files = ["build/lp_src/tb/sram_rules.sv", "build/extra/lp/sts_che_extra_tb.sv"]
 inc = ["tests/extra"]
-plusargs = ["+test=full_scale_parts", "+test=full_scale_ignored"]
+plusargs = ["+test=full_scale_parts", "+test=full_scale_ignored", "+test=loop_gains", "+test=count_saturation"]
 
 # Kit SRAMs. They simulate as the kit's behavioural cores inside our own
 # models, which carry the testbench's monitors on every port.

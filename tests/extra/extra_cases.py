@@ -3,6 +3,7 @@
 
 import argparse
 import pathlib
+import random
 import sys
 
 import numpy as np
@@ -187,10 +188,95 @@ def row_full_scale():
     return stimulus, registers, estimators, {}
 
 
+# Loop gains: every packet runs with an even k1, which no release case uses,
+# and each packet's frame changes when bit 0 of its k1 is set. LOOP is
+# written before packets 1 and 2, well clear of their packet syncs.
+LOOP_GAINS = [(2, 4), (0, 1), (6, 2)]
+
+
+def loop_value(k1, k2):
+    return k1 | k2 << 8
+
+
+def loop_gains():
+    rng = random.Random(0x100B)
+    segments = 12
+    origins = spaced_origins(len(LOOP_GAINS), segments)
+    cycles = cases.stimulus_end(cases.last_sample(origins[-1], segments), segments)
+    stimulus = cases.Stimulus(cycles)
+    for origin in origins:
+        first = origin + 16
+        stimulus.packet_sync[origin] = 1
+        stimulus.sts(rng, origin, first + segments * model.SEGMENT_CYCLES, 0.04)
+        for s in range(segments):
+            start = first + s * model.SEGMENT_CYCLES
+            stimulus.segment_sync[start] = 1
+            stimulus.gain[start:start + model.SEGMENT_CYCLES] = rng.uniform(0.5, 1.0)
+    taps = cases.random_taps(rng, 3, 6.0)
+    stimulus.receive(0, rng, taps, turns_per_segment=0.09, turns_ramp=0.0004, phase=rng.random(), noise=3.0)
+
+    def run(k1_bits):
+        values = [loop_value(k1 | k1_bits, k2) for k1, k2 in LOOP_GAINS]
+        registers = [(cases.SEGMENTS, segments), (cases.LOOP, values[0]), (model.CONTROL, 1)]
+        writes = [(origin - 300, cases.LOOP, value) for origin, value in zip(origins[1:], values[1:])]
+        return registers, writes, run_with_writes(stimulus, registers, writes)
+
+    registers, writes, estimators = run(0)
+    _, _, odd = run(1)
+    frames = [frame.words for frame in estimators[0].frames]
+    assert len(frames) == len(LOOP_GAINS)
+    assert all(frame[0] >> 7 & 1 for frame in frames)
+    for packet, (words, odd_frame) in enumerate(zip(frames, odd[0].frames)):
+        changed = sum(a != b for a, b in zip(words[1:], odd_frame.words[1:]))
+        assert changed > model.LAGS // 2, f"packet {packet}: only {changed} words change with k1 odd"
+    lines = ["// [71:40] stimulus line, [39:32] register index, [31:0] value written"]
+    lines += [f"{line:08X}{index:02X}{value:08X}" for line, index, value in writes]
+    extra = {"writes": lines + ["F" * 18]}
+    return stimulus, registers, estimators, extra
+
+
+# Counts at 255: 300 packets dropped before their first segment, then three
+# packets of S = 2 with the segment sync held high over both segments. Each
+# packet then has 127 ignored syncs in its first segment and 127 excess ones
+# in its second. Lost results are left out, because they would take 256
+# finished packets behind a stalled readout.
+SATURATION_DROPS = 300
+SATURATION_SPACING = 8
+
+
+def count_saturation():
+    rng = random.Random(0x5A7C)
+    segments = 2
+    shift = SATURATION_DROPS * SATURATION_SPACING
+    origins = [origin + shift for origin in spaced_origins(3, segments)]
+    cycles = cases.stimulus_end(cases.last_sample(origins[-1], segments), segments)
+    stimulus = cases.Stimulus(cycles)
+    for drop in range(SATURATION_DROPS):
+        stimulus.packet_sync[40 + drop * SATURATION_SPACING] = 1
+    for origin in origins:
+        last_end = cases.last_sample(origin, segments)
+        stimulus.packet_sync[origin] = 1
+        stimulus.sts(rng, origin, last_end + 1, 0.04)
+        stimulus.segment_sync[origin + 16:last_end + 1] = 1
+    taps = cases.random_taps(rng, 3, 6.0)
+    stimulus.receive(0, rng, taps, turns_per_segment=0.03, turns_ramp=0.0, phase=rng.random(), noise=3.0)
+    registers = [(cases.SEGMENTS, segments), (cases.LOOP, loop_value(1, 3)), (model.CONTROL, 1)]
+    estimators = cases.run_model(stimulus, registers)
+
+    estimator = estimators[0]
+    held = 3 * (model.SEGMENT_CYCLES - 1)
+    assert (estimator.ignored, estimator.excess, estimator.dropped) == (held, held, SATURATION_DROPS)
+    assert estimator.counts() == 0xFF00FFFF
+    assert len(estimator.frames) == 3
+    assert all(frame.words[0] >> 7 & 1 for frame in estimator.frames)
+    return stimulus, registers, estimators, {}
+
+
 def main():
     OUT.mkdir(parents=True, exist_ok=True)
     for name, build in (("full_scale_parts", full_scale_parts), ("full_scale_ignored", full_scale_ignored),
-                        ("row_full_scale", row_full_scale)):
+                        ("row_full_scale", row_full_scale), ("loop_gains", loop_gains),
+                        ("count_saturation", count_saturation)):
         stimulus, registers, estimators, extra = build()
         cases.write_case(name, stimulus, registers, estimators)
         for suffix, lines in extra.items():
