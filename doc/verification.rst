@@ -777,6 +777,134 @@ that sign on those parts would survive. The values of ``full_scale_near``
 written in segment 18 go to a combined copy that no frame shows, so they
 are seen only through bit 4.
 
+Release 1.2
+-----------
+
+Release 1.2 must behave exactly as 1.1 at every port, so its bench is the
+locked 1.1 bench, unchanged, on the 1.2 RTL (``make bench-lp``, twelve runs,
+segment update 109 cycles). The sign-off run of ``sts_che_lp`` runs the same
+twelve runs on the synthesized and the routed netlist, ``bist`` among them,
+which is the run that the read gates and the BIST port gates (design review,
+P2 and P3) must pass. Our own equivalence step proves the routed 1.2 netlist
+equal to the 1.2 RTL, and the command's equiv and rtl checks pass. The 1.2
+RTL is not proved equal to the 1.1 RTL: the equivalence step finds the
+intended difference at the SRAMs' BIST address, data and mask pins while
+BIST is off (tools/README.rst, Equivalence), so the locked bench is the
+referee between the releases.
+
+Extra bench
+~~~~~~~~~~~
+
+The three weaknesses listed above for 1.1, and two mutant survivors of the
+1.2 draw, get tests of their own in an extra bench. It is the release bench
+copied with a small patch (``tests/extra/sts_che_extra_tb.patch``) that adds
+the tests of ``tests/extra/`` and reads cases that
+``tests/extra/extra_cases.py`` writes at build time from the 1.1 model.
+``make extra-sources`` writes both releases' copies. The sign-off runs of
+``sts_che_eco1`` and ``sts_che_lp`` and of their rows count the extra runs
+for coverage and mutants (``[[extra_bench]]``), and ``make signoff`` runs
+them on each routed netlist as well, since the command never runs an extra
+bench at gate level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - Checks
+     - Covers
+   * - ``full_scale_parts``
+     - Seven packets whose final taps write 0x8000 on the in-phase part of
+       even taps and 0x7FFF on the quadrature part of odd taps, among
+       others, with every frame word and header against the model, and copy
+       A of the combined CIR read back through the BIST port after each
+       packet, which also shows the values that segment 18 writes and no
+       frame carries.
+     - The 1.1 weakness of the missing part and sign.
+   * - ``full_scale_ignored``
+     - Three packet syncs ignored (``enable`` at 0) during a flagged packet:
+       packet number stays 1, ``COUNTS`` 0, the frame complete with bit 4
+       at 1, and the next packet after ``enable`` is set has bit 4 at 0.
+     - Specification: only an accepted sync clears the flag.
+   * - ``row_full_scale``
+     - A row case in which copies 0, 1 and 3 reach full scale in packet 0
+       and copy 2 one LSB short, and only copy 2 in packet 1. Bit 4 of
+       every header of every copy is recorded and compared.
+     - The 1.1 row weakness: bit 4 seen at 1 in the row.
+   * - ``loop_gains``
+     - Three packets of 12 segments with strong drift and k1, k2 of 2 and
+       4, 0 and 1, 6 and 2, with ``LOOP`` written between packets. The
+       generator checks that the frames change when bit 0 of k1 is set.
+     - Survivor 22 of the 1.2 draw.
+   * - ``count_saturation``
+     - 300 packets dropped before their first segment, then the segment
+       sync held high over three packets, so that two ``COUNTS`` fields
+       pass 255. ``COUNTS`` must read 0xFF00FFFF, and 0xFF00FF00 after
+       field 0 is cleared.
+     - Survivor 93 of the 1.2 draw.
+
+Every extra run passes on the 1.1 RTL, the 1.2 RTL, the 1.1 routed netlist
+(the three full-scale runs) and the 1.2 routed netlist. Each was seen to
+fail on a bad input: ``full_scale_parts`` and ``full_scale_ignored`` on an
+RTL copy whose flag compare misses 0x8000 on even in-phase and 0x7FFF on odd
+quadrature parts and whose flag also clears on an ignored sync, a copy that
+the twelve locked runs pass (``BENCH FAIL full_scale_parts: frame of packet
+0: tap 2 is 8000 but header 00141480 has bit 4 at 0``), ``row_full_scale``
+on a row whose copies tie bit 4 to 0, both macro runs on a 1.2 netlist with
+the slot's flag flop cut, and the two survivor runs on their mutants
+(``loop_gains FAIL: frame of packet 0 (loop_gains): word 1 is ffcf006c,
+expected ffa20051``; ``count_saturation FAIL: COUNTS after
+count_saturation: register 07 reads ff00ff7d, expected ff00ffff``). The two
+faults of the first RTL copy sit in one copy, so each macro run was not seen
+to fail on a fault of its own alone. The patched copies keep the twelve
+release runs, but they read our cases, so only our runs work in them.
+
+Mutant survivors of the 1.2 draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The command's draw on the 1.2 RTL left three survivors before the extra
+bench:
+
+- 22, ``u_control.k1[0]`` stuck at 1. Every release case programs k1 = 1,
+  and the register run's write of ``LOOP`` acts only on a packet whose
+  result words it does not check, so an even k1 never reached the loop.
+  ``loop_gains`` now catches it.
+- 93, the ``count != 8'hff`` term of the enable of the gate of ``COUNTS``
+  field 0 stuck at 1. The gate took the place of the saturating load
+  enable, so the field wraps to 0 at its 256th event instead of holding
+  0xFF. No release case counts more than a few events. ``count_saturation``
+  now catches it.
+- 92, ``tracking_busy`` never cleared after an update. No port shows it. The
+  flag only lets the latency counter run on between updates, every update
+  reloads the counter at its start, and ``LATENCY`` samples it at the
+  update's last write, so frames, ``STATUS``, ``LATENCY`` and the SRAM
+  accesses stay the same. The design's own assertions see it (``che_dump``
+  and ``che_tracking``), but the command's mutant runs leave assertions out.
+
+A gate enable stuck at 1 costs power only where the gated bank's D input
+is the value that 1.1 loaded on every edge anyway, so no port can show it.
+That holds for the read gates of the SRAM wrappers (``read_taken``,
+``a_read_taken``, ``b_read_taken``), the dump pair gate, the BIST port gate
+(``bist_en || bist_active``), the latency gate, the register port's held
+gate and its read data gate. The last one samples ``read_hold`` on every
+``reg_clk`` edge when stuck open, which breaks the qualified crossing
+without a change at any port, so simulation cannot see it. Where the gate
+took the place of a load enable, a stuck enable changes function and must
+be caught: the BIST read data gate, the packet gate in ``u_control``, the
+segment gate in ``u_tracking``, the two result slot gates and the four
+``COUNTS`` field gates, whose D inputs load without a condition. The
+command's default draw on 1.2 fell on one of these (survivor 93), which the
+extra bench now catches. Such enable mutants in the other banks were not
+drawn, so their detection is by reasoning, not by a run.
+
+Our own checks run on the 1.2 layout as on 1.0, each with its fault
+(``signoff/sts_che_lp.faults.toml``): insertion and skew after the tree and
+after routing (the late SRAM clock with two delay cells, because the 1.2
+tree takes that pin 0.39 ns ahead of the latest register and one cell left
+the routed skew at 0.583 ns), floorplan and scan targets on the level's own
+floorplan, the views, the scan shift through the 1.2 chains and the
+four-state reset of the 1.2 RTL.
+
 Running
 -------
 
