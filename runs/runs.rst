@@ -66,6 +66,8 @@ Power run 3 of 1.2: run 2 less sink slew (15)          route     +0.692    0    
 Power run 4 of 1.2: leaf slew aim 150 ps (15)          route     +0.718    0        +0.088    \-       0     \-
 Power run 5 of 1.2: every gate at its bank (15)        route     +0.661    0        +0.051    \-       0     \-
 Power run 6 of 1.2: gates outside banks moved (15)     route     +0.630    0        +0.062    \-       0     \-
+Release 1.2 at 1278a90, macro (16)                     sign-off  +0.436    0        +0.058    0        0     1.434
+Release 1.2 at 1278a90, row (16)                       sign-off  -0.018    \-       -1.222    0        0     \-
 ====================================================== ========= ========= ======== ========= ======== ===== =====
 
 (1) The synthesis estimate of the layout, not a timed placement.
@@ -137,6 +139,22 @@ slack figures equal those of (13). No record of its own: the README quotes it.
 (15) Layouts of level ``sts_che_lp`` from ``make lp-layout`` and the
 command's power check alone. Timing is the layout's own report after
 routing. Record Power runs of the 1.2 layout, with the power by group.
+
+(16) The first full sign-off runs of ``sts_che_lp`` and its row, on this
+machine from the working tree of ``1278a90``, with the 1.0 layout and
+hand-off set of a ``make signoff`` of ``5fa9d77`` on the same machine
+below them (stopped after the 1.0 row's checks). The macro's layout equals that
+of power run 1 (the same timing, skew and power to the last digit). The
+macro run failed two checks: faults, because the late SRAM clock fault
+with one delay cell left the routed skew at 0.583 ns, under the limit
+(fixed in ``002fb05`` with two cells), and record, because
+``runs/signoff.csv`` had no row for the level yet. Every other check
+passed: power 26.286 mW, coverage 99.29% and 98.64%, mutants 29 of 30 and
+18 of 20, DRC 0, LVS clean, IR drop 0.086%. The row run stands open on the
+two ``tool:`` checks of the earlier rows, and failed levels (the macro's
+report said FAIL) and one fault (the row check's tables were not yet
+written). Both levels' figures were then recorded with ``--record``.
+No record of its own.
 
 These times on 8 threads are from a full run from a clean build folder up
 to the repaired placement, at the time of the early sign-off check of the
