@@ -51,7 +51,7 @@ Release 1.0.
 | Target | Limit | Measured, 1.2 | Source |
 |---|---|---|---|
 | Power, typical corner, workload, whole run | at most 26.5 mW (goal) | 26.29 mW (1.1: 32.31 mW) | sign-off, power and goals |
-| Setup, func and shift, slow and fast corners, 5% OCV, clock gating checks included | slack at least 0 | +0.436 ns (func, slow) | sign-off, slack |
+| Setup, func and shift, slow and fast corners, 5% OCV, clock gating checks included | slack at least 0 | +0.436 ns (func, slow); the enable pins of all 77 clock gates are timed endpoints | sign-off, slack |
 | Hold, func and shift, every corner | slack at least 0 | +0.058 ns (func, fast) | sign-off, slack |
 | Clock insertion at the slow corner, every sink | at most 2.7 ns | 1.739 ns at most, 1.582 ns mean | `make lp-check-clock`, `make lp-clock-insertion`; sign-off, clocks |
 | Clock skew, SRAM clock pins included | at most 0.6 ns | 0.439 ns | `make lp-check-clock` |
