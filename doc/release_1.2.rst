@@ -133,7 +133,8 @@ Hand-off set
 ------------
 
 ``make lp-handoff`` writes the set to ``build/handoff_lp/`` with the file
-names of 1.0. Checksums from the sign-off runs of ``1278a90``:
+names of 1.0. Checksums from the release run (the same as in the
+development runs at ``1278a90``):
 
 .. code-block:: text
 
@@ -163,26 +164,26 @@ three corners.
 What was run
 ------------
 
-The figures above come from the sign-off runs of ``1278a90`` on the
-present machine and from our own checks on the same working tree (runs
-table, note 16), with the 1.0 layout and hand-off set of a ``make signoff``
-of ``5fa9d77`` below them.
+The release run is the steps of ``make signoff`` in a fresh clone of
+``8101f56`` with an empty build folder, then the ``--release`` run of every
+level (run record Release 1.2). Its 1.2 DEF, GDS and hand-off set equal
+those of the development runs at ``1278a90`` byte for byte, and so do all
+of the figures above but the mutant count, which the extra bench raised to
+30 of 30 and 19 of 20.
 
 ========================================= ===================================
 Level or check                            Result
 ========================================= ===================================
-``sts_che_lp``, full run                  SIGNOFF FAIL on faults (the late
-                                          SRAM clock fault not caught, mended
-                                          with two delay cells) and record
-                                          (no row yet); the other 30 checks
-                                          pass, ``frozen`` and ``goals``
-                                          among them
-``sts_che_lp``, faults and record         faults 6 of 6 caught; figures
-                                          recorded
-``sts_che_row_lp``, full run              open on its two ``tool:`` rows
-                                          with the cause of the 1.0 row;
-                                          levels and one fault failed from
-                                          the order of that run
+``sts_che_lp``, full run                  SIGNOFF PASS, 32 checks (frozen,
+                                          goals with the power goal, faults
+                                          6 of 6, record)
+``sts_che_lp``, ``--release``             SIGNOFF PASS, 32 checks
+``sts_che_row_lp``, full run              SIGNOFF OPEN on its two ``tool:``
+                                          rows, the 1.0 row's cause
+``sts_che_eco1`` and ``sts_che`` (1.1 and SIGNOFF PASS, full and ``--release``
+1.0)
+their rows                                SIGNOFF OPEN on the same two
+                                          ``tool:`` rows
 own checks of 1.2                         clock (skew 0.439 ns), floorplan
                                           and scan (0 misses), feed points,
                                           equivalence with the 1.2 RTL
@@ -193,8 +194,8 @@ own checks of 1.2                         clock (skew 0.439 ns), floorplan
                                           netlist, clock insertion at three
                                           corners, hand-off constraints (0.1
                                           ps), LEF against GDS, LEF against
-                                          1.0, row check (18.4 ps at most),
-                                          strip DRC (0 in 7 strips)
+                                          1.0, row check (18.4 ps at most), strip
+                                          DRC (0 in 7 strips)
 1.2 RTL against 1.1 RTL                   not proved: the intended
                                           difference at the SRAMs' BIST pins
                                           while BIST is off

@@ -68,6 +68,12 @@ Power run 5 of 1.2: every gate at its bank (15)        route     +0.661    0    
 Power run 6 of 1.2: gates outside banks moved (15)     route     +0.630    0        +0.062    \-       0     \-
 Release 1.2 at 1278a90, macro (16)                     sign-off  +0.436    0        +0.058    0        0     1.434
 Release 1.2 at 1278a90, row (16)                       sign-off  -0.018    \-       -1.222    0        0     \-
+Release 1.2 at 8101f56, 1.0 macro (17)                 sign-off  +0.798(4) 0        +0.044    0        0     1.438
+Release 1.2 at 8101f56, 1.0 row (17)                   sign-off  -0.520    \-       -1.580    0        0     \-
+Release 1.2 at 8101f56, 1.1 macro (17)                 sign-off  +0.737(4) 0        +0.044    0        0     1.439
+Release 1.2 at 8101f56, 1.1 row (17)                   sign-off  -0.520    \-       -1.581    0        0     \-
+Release 1.2 at 8101f56, macro (17)                     sign-off  +0.436    0        +0.058    0        0     1.434
+Release 1.2 at 8101f56, row (17)                       sign-off  -0.018    \-       -1.222    0        0     \-
 ====================================================== ========= ========= ======== ========= ======== ===== =====
 
 (1) The synthesis estimate of the layout, not a timed placement.
@@ -155,6 +161,10 @@ two ``tool:`` checks of the earlier rows, and failed levels (the macro's
 report said FAIL) and one fault (the row check's tables were not yet
 written). Both levels' figures were then recorded with ``--record``.
 No record of its own.
+
+(17) The release run of release 1.2, the steps of ``make signoff`` in a
+fresh clone of ``8101f56`` (1.0 first, then 1.1 and 1.2 side by side), and
+the ``--release`` runs of all six levels. Record Release 1.2.
 
 These times on 8 threads are from a full run from a clean build folder up
 to the repaired placement, at the time of the early sign-off check of the

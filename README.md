@@ -31,20 +31,23 @@ reads 0x43484502. Release 1.1 added the full-scale flag as an ECO on the
 routed 1.0 layout. Both earlier releases still build and sign off in the
 same run. Release notes are in doc/ (Release 1.0, Release 1.1, Release 1.2).
 
-| Level | Sign-off configuration | Last verdict |
+| Level | Sign-off configuration | Verdict in the release run of `8101f56` |
 |---|---|---|
-| 1.2 macro | `signoff/sts_che_lp.toml` | SIGNOFF FAIL at `1278a90` on faults and record alone, both mended since (`002fb05`, `4c4683b`: faults 6 of 6, figures recorded) |
-| 1.2 row of four | `signoff/sts_che_row_lp.toml` | SIGNOFF FAIL at `1278a90`: its two `tool:` rows, and levels and one fault from that run's order (the macro's report and the row check came later) |
-| 1.1 macro, the ECO | `signoff/sts_che_eco1.toml` | SIGNOFF PASS at `289b356`, and PASS with `--release` at `480a0e2` |
-| 1.1 row of four | `signoff/sts_che_row_eco1.toml` | SIGNOFF OPEN on two `tool:` rows at `289b356` (FAIL with `--release`) |
-| 1.0 macro | `signoff/sts_che.toml` | SIGNOFF PASS at `289b356`, and PASS with `--release` at `480a0e2` |
-| 1.0 row of four | `signoff/sts_che_row.toml` | SIGNOFF OPEN on two `tool:` rows at `289b356` (FAIL with `--release`) |
+| 1.2 macro | `signoff/sts_che_lp.toml` | SIGNOFF PASS, and PASS with `--release` |
+| 1.2 row of four | `signoff/sts_che_row_lp.toml` | SIGNOFF OPEN on two `tool:` rows |
+| 1.1 macro, the ECO | `signoff/sts_che_eco1.toml` | SIGNOFF PASS, and PASS with `--release` |
+| 1.1 row of four | `signoff/sts_che_row_eco1.toml` | SIGNOFF OPEN on two `tool:` rows |
+| 1.0 macro | `signoff/sts_che.toml` | SIGNOFF PASS, and PASS with `--release` |
+| 1.0 row of four | `signoff/sts_che_row.toml` | SIGNOFF OPEN on two `tool:` rows (FAIL with `--release`, as it must with open items) |
 
 ## Targets
 
-The figures are those of release 1.2, from its sign-off runs of commit
-`1278a90` on the present machine and the own checks of the same working
-tree (runs table, note 16). Later commits leave the 1.2 layout as it was.
+The figures are those of release 1.2, from the release run: the steps of
+`make signoff` in a fresh clone of commit `8101f56` with an empty build
+folder, then the `--release` runs of every level (run record Release 1.2).
+The 1.2 DEF, GDS and hand-off set came out byte for byte as in the
+development runs at `1278a90`, and every figure but the mutant count equals
+theirs. Later commits change documents and run records only.
 Release 1.1's figures are in its release note, and 1.0's in the run record
 Release 1.0.
 
@@ -63,7 +66,7 @@ Release 1.0.
 | Cells | about 32,000 planned (ceiling 64,000) | 27,431 after synthesis | sign-off, size |
 | DRC and LVS (kit decks, no waiver) | clean | 0 violations; LVS matches | sign-off, drc and lvs |
 | Coverage | 90% of lines and branches | 99.3% and 98.6% | sign-off, coverage |
-| Mutants | 85% of the draw, 70% in control | 29 of 30 (96.7%), 18 of 20 (90%) | sign-off, mutants |
+| Mutants | 85% of the draw, 70% in control | 30 of 30 (100%), 19 of 20 (95%), with the extra bench | sign-off, mutants |
 | Own checks seen to fail | each once | 6 faults caught at the 1.2 macro, 3 at the 1.2 row | sign-off, faults |
 | Four-state reset, scan shift through every chain | no unknown control output; every chain shifts | pass; 8 chains, 0 mismatches | `make lp-reset-state`, `make lp-scan-shift` |
 | Hand-off constraints against the layout's timing | within 5 ps | 0.1 ps | `make lp-check-handoff` |
@@ -98,7 +101,8 @@ skew, floorplan and scan, supply feed points, equivalence with the 1.2 RTL,
 four-state reset, scan shift through every chain, clock gate placement);
 the hand-off set with its checks and the comparison with the 1.0 LEF; the
 row of four 1.2 copies with its row check and strip DRC; and all six levels
-in `make signoff` and `make release`.
+in `make signoff` and `make release`. The release runs of the 1.1 and 1.2
+rows were not recorded in the release run of `8101f56`.
 
 Open:
 
