@@ -163,8 +163,8 @@ P4   minor    The plan's power split left out other buffers    The group (0.8 mW
               the 32.3 mW measured for 1.1.                                                                     Power of sts_che_lp, By
                                                                                                                 group), whose groups add
                                                                                                                 up to the total
-P5   minor    Behind gates the read registers get new clock    The lead is measured again on the first 1.2      clock check after routing,
-              leaves, so the early SRAM clock's lead over the  tree.                                            run 1 of Power runs of the
+P5   minor    Behind gates the read registers get new clock    The SRAM clock advance is measured again on      clock check after routing,
+              leaves, so the early SRAM clock's lead over the  the first 1.2 tree.                              run 1 of Power runs of the
               register leaves, measured on the 1.0 tree (0.34                                                   1.2 layout (skew 0.439
               to 0.42 ns), says nothing of the 1.2 tree.                                                        ns); the sign-off layout
                                                                                                                 is that layout rebuilt
