@@ -233,8 +233,10 @@ signoff-early-row: $(ROW_OUT)/synth.v
 	signoff run signoff/sts_che_row.toml --early $(ROW_OUT)/synth.v --out $(SIGNOFF_OUT)/early_sts_che_row
 
 # Every CI check runs even when an earlier one fails; the last line counts them.
+# Release 1.1's bench, coverage and mutants run in make signoff, not here,
+# to keep CI near 20 minutes; its row's bench and both early checks stay.
 CI_CHECKS = model-check signoff-function signoff-function-row ci-flow signoff-early signoff-early-row \
-    signoff-function-eco signoff-function-row-eco signoff-early-eco signoff-early-row-eco \
+    signoff-function-row-eco signoff-early-eco signoff-early-row-eco \
     signoff-function-lp signoff-early-lp signoff-function-row-lp signoff-early-row-lp
 
 ci:
@@ -424,12 +426,14 @@ $(HANDOFF_OUT)/SHA256SUMS: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/sts_che
 	cd $(HANDOFF_OUT) && sha256sum * > SHA256SUMS && cat SHA256SUMS
 
 # Full sign-off: every level from a clean checkout to GDS, the sign-off
-# command on each, and our own checks. Every step runs even when an earlier
-# one fails, and the last line counts them. The views come before the
-# macro's run, whose faults check damages a copy of them.
-SIGNOFF_STEPS = layout check-floorplan equivalence power-sources reset-state scan-shift views \
-    signoff-macro clock-insertion synth-row handoff check-handoff check-lef row check-row-drc check-row signoff-row \
-    $(ECO_SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS)
+# command on each, and our own checks. Release 1.0's steps come first. The
+# steps of 1.1 (an ECO on the 1.0 layout) and of 1.2 (a new layout) then run
+# side by side, each with its log in build/signoff/, after their shared
+# sources are made. Every step runs even when an earlier one fails, and the
+# last line counts them all. The views come before the macro's run, whose
+# faults check damages a copy of them.
+BASE_SIGNOFF_STEPS = layout check-floorplan equivalence power-sources reset-state scan-shift views \
+    signoff-macro clock-insertion synth-row handoff check-handoff check-lef row check-row-drc check-row signoff-row
 
 .PHONY: power-sources signoff-macro signoff-row signoff
 
@@ -444,33 +448,67 @@ signoff-macro:
 signoff-row:
 	signoff run signoff/sts_che_row.toml --out $(SIGNOFF_OUT)/sts_che_row
 
-# Release runs of all six levels, a macro and its row at a time. Both
-# macros must pass. The rows' verdicts are printed, since their open items
-# (signoff/pending) bar them from a release.
+# Release runs of all six levels, the three releases side by side, each
+# macro beside its row. The macros must pass. The rows' verdicts are
+# printed, since their open items (signoff/pending) bar them from a release.
 RELEASE_PAIRS = sts_che:sts_che_row sts_che_eco1:sts_che_row_eco1 sts_che_lp:sts_che_row_lp
 .PHONY: release
 release: extra-sources
 	@mkdir -p $(SIGNOFF_OUT)
-	@status=0; \
+	@jobs=""; \
 	for pair in $(RELEASE_PAIRS); do \
 	    macro=$${pair%%:*}; row=$${pair##*:}; \
 	    echo "signoff run signoff/$$row.toml --release, and signoff/$$macro.toml --release"; \
-	    signoff run signoff/$$row.toml --release --out $(SIGNOFF_OUT)/release_$$row \
-	        > $(SIGNOFF_OUT)/release_$$row.log 2>&1 & row_job=$$!; \
-	    signoff run signoff/$$macro.toml --release --out $(SIGNOFF_OUT)/release_$$macro \
-	        > $(SIGNOFF_OUT)/release_$$macro.log 2>&1 || status=1; \
-	    wait $$row_job; \
+	    for level in $$macro $$row; do \
+	        signoff run signoff/$$level.toml --release --out $(SIGNOFF_OUT)/release_$$level \
+	            > $(SIGNOFF_OUT)/release_$$level.log 2>&1 & jobs="$$jobs $$!"; \
+	    done; \
+	done; \
+	for job in $$jobs; do wait $$job; done; \
+	status=0; \
+	for pair in $(RELEASE_PAIRS); do \
+	    macro=$${pair%%:*}; row=$${pair##*:}; \
 	    tail -1 $(SIGNOFF_OUT)/release_$$macro.log; tail -1 $(SIGNOFF_OUT)/release_$$row.log; \
+	    tail -1 $(SIGNOFF_OUT)/release_$$macro.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
 	exit $$status
 
-signoff:
+# make steps STEPS='...' runs a list of steps and writes its count to
+# STEPS_COUNT; make signoff runs the three releases' lists.
+.PHONY: steps signoff-sources
+steps:
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "== $$step"; \
+	for step in $(STEPS); do \
+	    echo "== $$step  $$(date -u +%H:%M:%S)"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
 	done; \
+	echo "$$passed passed, $$failed failed"; \
+	if [ -n "$(STEPS_COUNT)" ]; then echo "$$passed $$failed" > $(STEPS_COUNT); fi; \
+	test $$failed -eq 0
+
+signoff-sources:
+	$(MAKE) --no-print-directory eco-sources lp-sources extra-sources
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/steps_*.count; \
+	$(MAKE) --no-print-directory steps STEPS='$(BASE_SIGNOFF_STEPS)' STEPS_COUNT=$(SIGNOFF_OUT)/steps_1.0.count; \
+	$(MAKE) --no-print-directory signoff-sources || echo "0 1" > $(SIGNOFF_OUT)/steps_sources.count; \
+	echo "== release 1.1 and release 1.2 side by side: $(SIGNOFF_OUT)/steps_1.1.log and steps_1.2.log"; \
+	$(MAKE) --no-print-directory steps STEPS='$(ECO_SIGNOFF_STEPS)' STEPS_COUNT=$(SIGNOFF_OUT)/steps_1.1.count \
+	    > $(SIGNOFF_OUT)/steps_1.1.log 2>&1 & eco_job=$$!; \
+	$(MAKE) --no-print-directory steps STEPS='$(LP_SIGNOFF_STEPS)' STEPS_COUNT=$(SIGNOFF_OUT)/steps_1.2.count \
+	    > $(SIGNOFF_OUT)/steps_1.2.log 2>&1; \
+	wait $$eco_job; \
+	cat $(SIGNOFF_OUT)/steps_1.1.log $(SIGNOFF_OUT)/steps_1.2.log; \
+	passed=0; failed=0; \
+	for part in 1.0 1.1 1.2; do \
+	    if [ -f $(SIGNOFF_OUT)/steps_$$part.count ]; then read p f < $(SIGNOFF_OUT)/steps_$$part.count; \
+	    else p=0; f=1; echo "release $$part: no count of its steps"; fi; \
+	    echo "release $$part: $$p passed, $$f failed"; \
+	    passed=$$((passed + p)); failed=$$((failed + f)); \
+	done; \
+	if [ -f $(SIGNOFF_OUT)/steps_sources.count ]; then echo "FAILED signoff-sources"; failed=$$((failed + 1)); fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

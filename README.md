@@ -139,21 +139,22 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model checks, `signoff run --only lock,design,bench,coverage,mutants`
-on `sts_che` and on the patched sources of 1.1 (`sts_che_eco1`) and 1.2
-(`sts_che_lp`), with the extra bench, `--only lock,design,bench` on the three
-rows, the flow of `sts_che` through repair with its constraint, floorplan
+on `sts_che` and on the patched sources of 1.2 (`sts_che_lp`), with the
+extra bench, `--only lock,design,bench` on the three rows, the flow of `sts_che` through repair with its constraint, floorplan
 and equivalence checks, and `signoff run --early` on the placed `sts_che`,
 on the ECO's synthesis, on the placed `sts_che_lp` and on the three rows'
-netlists.
+netlists. Release 1.1's bench, coverage and mutants, which took 12 of
+CI's 31 minutes, run in `make signoff` and not in CI.
 
 `make signoff` rebuilds every level from a clean checkout to GDS: release
-1.0 first (layout, sign-off of the macro and the row, our own checks), then
+1.0 first (layout, sign-off of the macro and the row, our own checks), then,
+side by side with logs in `build/signoff/steps_1.1.log` and `steps_1.2.log`,
 release 1.1 (`make check-start` holds the rebuilt 1.0 DEF and GDS to their
 recorded checksums, `make eco` makes the ECO on them, then its own checks,
 views, hand-off set, row and sign-off runs), then release 1.2 (the new
 layout, its own checks, the extra bench on the routed netlist, views,
 hand-off set, row and sign-off runs). `make release` then runs all six
-levels with `--release`.
+levels with `--release`, side by side.
 
 To build one release alone: `make layout views handoff` gives release 1.0
 in `build/sts_che`, `build/views` and `build/handoff`; `make eco eco-views
