@@ -164,12 +164,14 @@ three corners.
 What was run
 ------------
 
-The release run is the steps of ``make signoff`` in a fresh clone of
-``8101f56`` with an empty build folder, then the ``--release`` run of every
-level (run record Release 1.2). Its 1.2 DEF, GDS and hand-off set equal
-those of the development runs at ``1278a90`` byte for byte, and so do all
-of the figures above but the mutant count, which the extra bench raised to
-30 of 30 and 19 of 20.
+The release run is one ``make signoff`` in a fresh clone of ``7c4980d``
+with an empty build folder (60 of 60 steps passed), then the ``--release``
+run of every level (run record Release 1.2). Its DEF, GDS, hand-off sets,
+figures and verdicts equal those of the earlier release run at
+``8101f56``. Its 1.2 DEF, GDS and hand-off set equal those of the
+development runs at ``1278a90`` byte for byte, and so do all of the figures
+above but the mutant count, which the extra bench raised to 30 of 30 and 19
+of 20.
 
 ========================================= ===================================
 Level or check                            Result
@@ -178,12 +180,14 @@ Level or check                            Result
                                           goals with the power goal, faults
                                           6 of 6, record)
 ``sts_che_lp``, ``--release``             SIGNOFF PASS, 32 checks
-``sts_che_row_lp``, full run              SIGNOFF OPEN on its two ``tool:``
-                                          rows, the 1.0 row's cause
+``sts_che_row_lp``, full run              SIGNOFF OPEN on two checks, only
+                                          on ``tool:`` rows, the 1.0 row's
+                                          cause; FAIL with ``--release``
 ``sts_che_eco1`` and ``sts_che`` (1.1 and SIGNOFF PASS, full and ``--release``
 1.0)
-their rows                                SIGNOFF OPEN on the same two
-                                          ``tool:`` rows
+their rows                                SIGNOFF OPEN on the same
+                                          ``tool:`` rows; FAIL with
+                                          ``--release``
 own checks of 1.2                         clock (skew 0.439 ns), floorplan
                                           and scan (0 misses), feed points,
                                           equivalence with the 1.2 RTL

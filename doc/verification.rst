@@ -865,7 +865,7 @@ Mutant survivors of the 1.2 draw
 The command's draw on the 1.2 RTL left three survivors before the extra
 bench (29 of 30 and 18 of 20 in the sign-off run at ``1278a90``). With the
 extra bench the same draw catches 30 of 30 and 19 of 20 in the release run
-of ``8101f56``, and only survivor 92 is left:
+of ``8101f56`` and again in that of ``7c4980d``, and only survivor 92 is left:
 
 - 22, ``u_control.k1[0]`` stuck at 1. Every release case programs k1 = 1,
   and the register run's write of ``LOOP`` acts only on a packet whose

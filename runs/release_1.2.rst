@@ -1,24 +1,23 @@
 Release 1.2
 ===========
 
-The release run is a fresh clone of ``8101f56`` with an empty build folder
-on 8 layout threads. ``make signoff`` built and signed off release 1.0
-first (17 steps, 1 hour 50 minutes, and ``check-start`` of 1.1). It
-was then stopped, and the steps of 1.1 (``ECO_SIGNOFF_STEPS``) and of 1.2
-(``LP_SIGNOFF_STEPS``) ran side by side as two ``make signoff`` calls in
-the same clone, each with ``SIGNOFF_STEPS`` set to its release's list,
-after ``make eco-sources lp-sources extra-sources`` had written the shared
-source copies once. The two lists share no build folder. The steps are
-exactly those of one ``make signoff``; only their order differs, to fit the
-run into the session. The ``--release`` runs of each level followed as soon
-as the level was built, with the commands of ``make release``.
+The release run is one ``make signoff`` in a fresh clone of ``7c4980d``
+with an empty build folder on 8 layout threads, then the ``--release`` run
+of every level. ``make signoff`` built and signed off release 1.0 first (17
+steps, 03:06 to 04:49 UTC), then ran the steps of 1.1 and of 1.2 side by
+side (22 and 21 steps, 04:49 to 07:24), each with its own log, after the
+shared source copies were written once. It ended with ``60 passed, 0
+failed`` after 4 hours 18 minutes. The ``--release`` runs of each level
+were started as soon as the level was built, with the commands of ``make
+release``: 1.0's pair beside the 1.1 and 1.2 steps, the 1.1 and 1.2 macros
+once their sign-off runs had passed, and the two rows last.
 
-Every step passed: 17 of 17 for 1.0, 22 of 22 for 1.1 (``check-start``
-included) and 21 of 21 for 1.2, 60 in all. The 1.1 and 1.2 parts took 2
-hours 33 minutes side by side, most of it in the two macro sign-off runs and
-the two row strip DRC runs. The 1.2 DEF, GDS and hand-off set equal those of
-the development runs at ``1278a90`` byte for byte, and so do the 1.0 and 1.1
-verdicts and figures those of the release runs of 1.1.
+Every figure and verdict equals that of the earlier release run at
+``8101f56``, whose steps had run in three ``make`` calls, and the 1.0,
+1.1 and 1.2 DEF, GDS and hand-off sets are byte for byte the same. Only the
+commands' own simulation times differ. The commits between ``8101f56`` and
+``7c4980d`` change documents, the order of ``make signoff``'s steps and
+CI's list.
 
 Verdicts
 --------
@@ -33,9 +32,18 @@ Verdicts
    SIGNOFF OPEN sts_che_row_lp (not signed off): 30 passed; open: slack, electrical; not applicable: frozen, rebuilt
 
 With ``--release``, ``sts_che``, ``sts_che_eco1`` and ``sts_che_lp`` gave
-SIGNOFF PASS, and ``sts_che_row`` SIGNOFF FAIL on its two open checks, as a
-release run must with items open. The release runs of the 1.1 and 1.2 rows
-were started last and are not recorded here.
+SIGNOFF PASS, and the three rows SIGNOFF FAIL on their two open checks, as a
+release run must with items open, each on the eight items of its ``tool:``
+rows and no other:
+
+.. code-block:: text
+
+   SIGNOFF PASS sts_che: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF FAIL sts_che_row (not signed off): 30 passed; failed: slack, electrical; not applicable: frozen, rebuilt
+   SIGNOFF PASS sts_che_eco1: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF FAIL sts_che_row_eco1 (not signed off): 30 passed; failed: slack, electrical; not applicable: frozen, rebuilt
+   SIGNOFF PASS sts_che_lp: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF FAIL sts_che_row_lp (not signed off): 30 passed; failed: slack, electrical; not applicable: frozen, rebuilt
 
 Figures
 -------
@@ -54,6 +62,12 @@ mutants, all and control              29/30,     29/30,     30/30,
 
 The rows' own slack reads -0.520 ns of output setup at 1.0 and 1.1 and
 -0.018 ns at 1.2, and -1.580, -1.581 and -1.222 ns of hold, all on port
-paths, the ``tool:`` rows of signoff/pending. Not run here: the release runs
-of the 1.1 and 1.2 rows (see above), a DRC of the whole merged rows outside
-the strips, and metal density at any level.
+paths, the ``tool:`` rows of signoff/pending. They were tried again with
+the present command (1.6d) and read the same. Our own checks of the rows
+passed: the row check found views and flat timing at most 11.4, 11.5 and
+18.4 ps apart on every seam path at 1.0, 1.1 and 1.2 (limit 50 ps), and the strip DRC with 0 violations in 7 strips for each.
+Not run here: a DRC of the whole merged rows outside the strips, and metal
+density at any level.
+
+CI (``.ci/run`` in a fresh clone of ``7c4980d`` with an empty HOME) passed
+its 13 checks in 1,114 s on this machine, beside the 1.0 steps of the run.

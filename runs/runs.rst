@@ -74,6 +74,12 @@ Release 1.2 at 8101f56, 1.1 macro (17)                 sign-off  +0.737(4) 0    
 Release 1.2 at 8101f56, 1.1 row (17)                   sign-off  -0.520    \-       -1.581    0        0     \-
 Release 1.2 at 8101f56, macro (17)                     sign-off  +0.436    0        +0.058    0        0     1.434
 Release 1.2 at 8101f56, row (17)                       sign-off  -0.018    \-       -1.222    0        0     \-
+Release 1.2 at 7c4980d, 1.0 macro (18)                 sign-off  +0.798(4) 0        +0.044    0        0     1.438
+Release 1.2 at 7c4980d, 1.0 row (18)                   sign-off  -0.520    \-       -1.580    0        0     \-
+Release 1.2 at 7c4980d, 1.1 macro (18)                 sign-off  +0.737(4) 0        +0.044    0        0     1.439
+Release 1.2 at 7c4980d, 1.1 row (18)                   sign-off  -0.520    \-       -1.581    0        0     \-
+Release 1.2 at 7c4980d, macro (18)                     sign-off  +0.436    0        +0.058    0        0     1.434
+Release 1.2 at 7c4980d, row (18)                       sign-off  -0.018    \-       -1.222    0        0     \-
 ====================================================== ========= ========= ======== ========= ======== ===== =====
 
 (1) The synthesis estimate of the layout, not a timed placement.
@@ -163,8 +169,16 @@ written). Both levels' figures were then recorded with ``--record``.
 No record of its own.
 
 (17) The release run of release 1.2, the steps of ``make signoff`` in a
-fresh clone of ``8101f56`` (1.0 first, then 1.1 and 1.2 side by side), and
-the ``--release`` runs of all six levels. Record Release 1.2.
+fresh clone of ``8101f56`` (1.0 first, then 1.1 and 1.2 side by side in two
+further calls), and the ``--release`` runs of four levels; those of the 1.1
+and 1.2 rows did not finish. Its record gave way to that of run (18), whose
+figures are the same.
+
+(18) The release run of release 1.2 at ``7c4980d``: one ``make signoff`` in
+a fresh clone (1.0 first, then 1.1 and 1.2 side by side within the same
+call, 60 of 60 steps), and the ``--release`` runs of all six levels. Its
+layouts, hand-off sets and figures equal those of run (17). Record Release
+1.2, which now describes this run.
 
 These times on 8 threads are from a full run from a clean build folder up
 to the repaired placement, at the time of the early sign-off check of the

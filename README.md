@@ -31,23 +31,24 @@ reads 0x43484502. Release 1.1 added the full-scale flag as an ECO on the
 routed 1.0 layout. Both earlier releases still build and sign off in the
 same run. Release notes are in doc/ (Release 1.0, Release 1.1, Release 1.2).
 
-| Level | Sign-off configuration | Verdict in the release run of `8101f56` |
+| Level | Sign-off configuration | Verdict in the release run of `7c4980d` |
 |---|---|---|
 | 1.2 macro | `signoff/sts_che_lp.toml` | SIGNOFF PASS, and PASS with `--release` |
-| 1.2 row of four | `signoff/sts_che_row_lp.toml` | SIGNOFF OPEN on two `tool:` rows |
+| 1.2 row of four | `signoff/sts_che_row_lp.toml` | SIGNOFF OPEN on two checks, only on `tool:` rows (FAIL with `--release`, as it must with open items) |
 | 1.1 macro, the ECO | `signoff/sts_che_eco1.toml` | SIGNOFF PASS, and PASS with `--release` |
-| 1.1 row of four | `signoff/sts_che_row_eco1.toml` | SIGNOFF OPEN on two `tool:` rows |
+| 1.1 row of four | `signoff/sts_che_row_eco1.toml` | SIGNOFF OPEN on two checks, only on `tool:` rows (FAIL with `--release`) |
 | 1.0 macro | `signoff/sts_che.toml` | SIGNOFF PASS, and PASS with `--release` |
-| 1.0 row of four | `signoff/sts_che_row.toml` | SIGNOFF OPEN on two `tool:` rows (FAIL with `--release`, as it must with open items) |
+| 1.0 row of four | `signoff/sts_che_row.toml` | SIGNOFF OPEN on two checks, only on `tool:` rows (FAIL with `--release`) |
 
 ## Targets
 
-The figures are those of release 1.2, from the release run: the steps of
-`make signoff` in a fresh clone of commit `8101f56` with an empty build
-folder, then the `--release` runs of every level (run record Release 1.2).
-The 1.2 DEF, GDS and hand-off set came out byte for byte as in the
-development runs at `1278a90`, and every figure but the mutant count equals
-theirs. Later commits change documents and run records only.
+The figures are those of release 1.2, from the release run: one `make
+signoff` in a fresh clone of commit `7c4980d` with an empty build folder
+(60 of 60 steps passed), then the `--release` runs of every level (run
+record Release 1.2). Its DEF, GDS and hand-off sets, figures and verdicts
+equal those of the earlier release run at `8101f56`, and the 1.2 layout
+those of the development runs at `1278a90`. Later commits change documents
+and run records only.
 Release 1.1's figures are in its release note, and 1.0's in the run record
 Release 1.0.
 
@@ -101,8 +102,8 @@ skew, floorplan and scan, supply feed points, equivalence with the 1.2 RTL,
 four-state reset, scan shift through every chain, clock gate placement);
 the hand-off set with its checks and the comparison with the 1.0 LEF; the
 row of four 1.2 copies with its row check and strip DRC; and all six levels
-in `make signoff` and `make release`. The release runs of the 1.1 and 1.2
-rows were not recorded in the release run of `8101f56`.
+in `make signoff` and `make release`. CI passed its 13 checks in 1,114 s
+at `7c4980d` on this machine.
 
 Open:
 
@@ -117,8 +118,8 @@ Open:
   arrival, and `make lp-check-row` holds the views to flat timing on every
   seam path. In electrical, the command sees no buffer behind a view's pins,
   and the macro's own electrical check finds one behind every pin. These
-  rows were tried again with the present command (1.6d) and are unchanged
-  in cause.
+  rows were tried again with the present command (1.6d) in the release run
+  of `7c4980d` and read the same.
 - The 1.2 RTL is not proved equal to the 1.1 RTL (`make
   lp-rtl-equivalence`). The check finds a real difference at the SRAMs' BIST
   address pins while BIST is off, where 1.2 holds the last value and 1.1
