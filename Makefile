@@ -240,14 +240,7 @@ CI_CHECKS = model-check signoff-function signoff-function-row ci-flow signoff-ea
     signoff-function-lp signoff-early-lp signoff-function-row-lp signoff-early-row-lp
 
 ci:
-	@passed=0; failed=0; \
-	for check in $(CI_CHECKS); do \
-	    echo "== $$check"; \
-	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "FAILED $$check"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@$(MAKE) --no-print-directory steps STEPS='$(CI_CHECKS)'
 
 FORCE:
 
@@ -474,7 +467,7 @@ release: extra-sources
 	exit $$status
 
 # make steps STEPS='...' runs a list of steps and writes its count to
-# STEPS_COUNT; make signoff runs the three releases' lists.
+# STEPS_COUNT; make ci runs CI's list, make signoff the three releases'.
 .PHONY: steps signoff-sources
 steps:
 	@passed=0; failed=0; \
@@ -484,7 +477,7 @@ steps:
 	    else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
-	if [ -n "$(STEPS_COUNT)" ]; then echo "$$passed $$failed" > $(STEPS_COUNT); fi; \
+	$(if $(STEPS_COUNT),echo "$$passed $$failed" > $(STEPS_COUNT);) \
 	test $$failed -eq 0
 
 signoff-sources:
