@@ -9,15 +9,19 @@ side (22 and 21 steps, 04:49 to 07:24), each with its own log, after the
 shared source copies were written once. It ended with ``60 passed, 0
 failed`` after 4 hours 18 minutes. The ``--release`` runs of each level
 were started as soon as the level was built, with the commands of ``make
-release``: 1.0's pair beside the 1.1 and 1.2 steps, the 1.1 and 1.2 macros
-once their sign-off runs had passed, and the two rows last.
+release``: 1.0's pair by ``make release`` with ``RELEASE_PAIRS`` set to it,
+beside the 1.1 and 1.2 steps, then the 1.1 and 1.2 macros once their
+sign-off runs had passed, and the two rows last, by hand with the same
+command lines. ``make release`` was not run as one call on all six levels.
 
 Every figure and verdict equals that of the earlier release run at
 ``8101f56``, whose steps had run in three ``make`` calls, and the 1.0,
 1.1 and 1.2 DEF, GDS and hand-off sets are byte for byte the same. Only the
 commands' own simulation times differ. The commits between ``8101f56`` and
 ``7c4980d`` change documents, the order of ``make signoff``'s steps and
-CI's list.
+CI's list. The one commit after the run that touches the Makefile,
+``5e940bf``, makes ``make ci`` call the same steps loop as ``make signoff``
+and changes no build input.
 
 Verdicts
 --------
@@ -65,9 +69,11 @@ The rows' own slack reads -0.520 ns of output setup at 1.0 and 1.1 and
 paths, the ``tool:`` rows of signoff/pending. They were tried again with
 the present command (1.6d) and read the same. Our own checks of the rows
 passed: the row check found views and flat timing at most 11.4, 11.5 and
-18.4 ps apart on every seam path at 1.0, 1.1 and 1.2 (limit 50 ps), and the strip DRC with 0 violations in 7 strips for each.
+18.4 ps apart on every seam path at 1.0, 1.1 and 1.2 (limit 50 ps), and
+the strip DRC found 0 violations in 7 strips for each.
 Not run here: a DRC of the whole merged rows outside the strips, and metal
 density at any level.
 
 CI (``.ci/run`` in a fresh clone of ``7c4980d`` with an empty HOME) passed
-its 13 checks in 1,114 s on this machine, beside the 1.0 steps of the run.
+its 13 checks in 1,114 s on this machine, beside the 1.0 steps of the run,
+and again in 1,297 s at ``5e940bf``, alone.

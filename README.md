@@ -48,7 +48,7 @@ signoff` in a fresh clone of commit `7c4980d` with an empty build folder
 record Release 1.2). Its DEF, GDS and hand-off sets, figures and verdicts
 equal those of the earlier release run at `8101f56`, and the 1.2 layout
 those of the development runs at `1278a90`. Later commits change documents
-and run records only.
+and run records, and `make ci`'s form (`5e940bf`), but no build input.
 Release 1.1's figures are in its release note, and 1.0's in the run record
 Release 1.0.
 
@@ -102,8 +102,9 @@ skew, floorplan and scan, supply feed points, equivalence with the 1.2 RTL,
 four-state reset, scan shift through every chain, clock gate placement);
 the hand-off set with its checks and the comparison with the 1.0 LEF; the
 row of four 1.2 copies with its row check and strip DRC; and all six levels
-in `make signoff` and `make release`. CI passed its 13 checks in 1,114 s
-at `7c4980d` on this machine.
+in `make signoff` and `make release`. CI (`.ci/run` from a fresh clone
+with an empty HOME) passed its 13 checks in 1,114 s at `7c4980d` and in
+1,297 s at `5e940bf` on this machine.
 
 Open:
 
@@ -155,7 +156,8 @@ recorded checksums, `make eco` makes the ECO on them, then its own checks,
 views, hand-off set, row and sign-off runs), then release 1.2 (the new
 layout, its own checks, the extra bench on the routed netlist, views,
 hand-off set, row and sign-off runs). `make release` then runs all six
-levels with `--release`, side by side.
+levels with `--release`, side by side (in the release run of `7c4980d` the
+same commands ran a level at a time as each was built).
 
 To build one release alone: `make layout views handoff` gives release 1.0
 in `build/sts_che`, `build/views` and `build/handoff`; `make eco eco-views
