@@ -2,21 +2,34 @@
 # the new layout of the result
 
 LP_SRC = build/lp_src
+LP_UNREPAIRED_SRC = build/lp_unrepaired_src
 LP_PATCHES = $(sort $(wildcard lp/*.patch))
+LP_REPAIR_PATCHES = $(sort $(wildcard repair/*.patch))
 LP_DESIGN = designs/sts_che_lp.json
 LP_RTL_FILES = $(call bench_files,$(LP_DESIGN))
 
-.PHONY: lp-sources bench-lp lp-reset-state
+.PHONY: lp-sources lp-unrepaired-sources bench-lp lp-reset-state
 
 lp-sources: $(LP_SRC)/applied
 
-# The 1.1 copy with its cases, then our patches. A patch that does not
-# apply cleanly stops the build.
-$(LP_SRC)/applied: $(ECO_SRC)/applied $(LP_PATCHES)
-	rm -rf $(LP_SRC)
-	cp -r $(ECO_SRC) $(LP_SRC)
-	rm $(LP_SRC)/applied
+lp-unrepaired-sources: $(LP_UNREPAIRED_SRC)/applied
+
+# The 1.1 copy with its cases, then the clock gating patches, then the
+# readout repair. A patch that does not apply cleanly stops the build.
+$(LP_UNREPAIRED_SRC)/applied: $(ECO_SRC)/applied $(LP_PATCHES)
+	rm -rf $(LP_UNREPAIRED_SRC)
+	cp -r $(ECO_SRC) $(LP_UNREPAIRED_SRC)
+	rm $(LP_UNREPAIRED_SRC)/applied
 	for patch in $(LP_PATCHES); do \
+	    patch -p1 --quiet --forward --no-backup-if-mismatch -d $(LP_UNREPAIRED_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+$(LP_SRC)/applied: $(LP_UNREPAIRED_SRC)/applied $(LP_REPAIR_PATCHES)
+	rm -rf $(LP_SRC)
+	cp -r $(LP_UNREPAIRED_SRC) $(LP_SRC)
+	rm $(LP_SRC)/applied
+	for patch in $(LP_REPAIR_PATCHES); do \
 	    patch -p1 --quiet --forward --no-backup-if-mismatch -d $(LP_SRC) < $$patch || exit 1; \
 	done
 	touch $@
