@@ -1,5 +1,6 @@
-# Functional ECO on the routed 1.0 layout: the plan's cells and flops go
-# onto free sites beside the nets they join, every 1.0 cell stays where it
+# Functional ECO on a routed layout (1.0 for release 1.1, the first 1.2
+# layout for the readout repair): the plan's cells and flops go onto free
+# sites beside the nets they join, every cell of the start stays where it
 # is, and only the touched nets are routed again.
 source flow/layout.tcl
 load_kit
@@ -17,6 +18,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set out $::env(OUT)
 set fill_masters $::env(FILL_CELLS)
+set ::prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco1"}]
 
 # Start figures
 set start_instances [llength [$block getInsts]]
@@ -149,7 +151,7 @@ proc plan_net {kind arguments} {
         tie {
             set master [expr {[lindex $arguments 0] ? "sg13g2_tiehi" : "sg13g2_tielo"}]
             set pin [expr {[lindex $arguments 0] ? "L_HI" : "L_LO"}]
-            set name eco1_tie_[incr ::tie_count]
+            set name ${::prefix}_tie_[incr ::tie_count]
             set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
             dict set ::new_instances $name $inst
             set net [odb::dbNet_create $::block ${name}_out]
@@ -225,7 +227,7 @@ while {[llength $queue]} {
     }
     set before [llength [signal_loads $net]]
     set source [$driver getInst]
-    set copy_name eco1_copy_[incr copies]
+    set copy_name ${::prefix}_copy_[incr copies]
     set copy_net [odb::dbNet_create $block ${copy_name}_out]
     if {[[$source getMaster] isSequential] || [[$source getMaster] isBlock]} {
         set copy [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $copy_name]
@@ -507,23 +509,26 @@ dict for {chain fields} $chains {
 close $file
 
 # Clocks: the nearest leaf of the flop's own tree with room under the
-# fanout limit
+# fanout limit. A tree of inverters has leaves of both polarities, and only
+# those with an even count of inverters above them carry the clock.
 proc clock_leaves {root} {
     set leaves {}
-    set queue [list $root]
+    set queue [list [list $root 0]]
     while {[llength $queue]} {
-        set net [lindex $queue 0]
+        lassign [lindex $queue 0] net inverted
         set queue [lrange $queue 1 end]
         set registers 0
         foreach iterm [signal_loads $net] {
             set inst [$iterm getInst]
             if {[is_buffer $inst]} {
-                lappend queue [[$inst findITerm X] getNet]
+                lappend queue [list [[$inst findITerm X] getNet] $inverted]
+            } elseif {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+                lappend queue [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
             } elseif {[[$inst getMaster] isSequential]} {
                 incr registers
             }
         }
-        if {$registers} {
+        if {$registers && !$inverted} {
             lappend leaves $net
         }
     }
@@ -601,7 +606,7 @@ proc free_runs {y} {
 
 set gave_way {}
 set order [lsort -command {apply {{a b} {
-    expr {[string match eco1_tie_* $a] - [string match eco1_tie_* $b]}
+    expr {[string match ${::prefix}_tie_* $a] - [string match ${::prefix}_tie_* $b]}
 }}} [dict keys $new_instances]]
 foreach name $order {
     set inst [dict get $new_instances $name]

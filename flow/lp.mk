@@ -70,21 +70,41 @@ power-report:
 	    echo "runs/power_$$level.rst: $$(grep -m1 '^Total' runs/power_$$level.rst)"; \
 	done
 
-# The 1.2 layout, every stage new, in a make of its own with the level's
-# folder and settings
+# The 1.2 layout: every stage new on the 1.2 RTL without the readout
+# repair (the start), then the repair as a functional ECO on that routed
+# layout, by the rules of the 1.1 ECO. The start must equal its recorded
+# checksums, so that the ECO repeats exactly.
 LP_OUT ?= build/sts_che_lp
+LP_START_OUT = build/sts_che_lp_start
+LP_START_SUMS = repair/release_1.2.sha256
+LP_UNREPAIRED_RTL_FILES = $(patsubst $(LP_SRC)/%,$(LP_UNREPAIRED_SRC)/%,$(LP_RTL_FILES))
 LP_MAKE = $(MAKE) --no-print-directory OUT=$(LP_OUT) RTL_FILES="$(LP_RTL_FILES)" LEVEL_SETTINGS=flow/settings_lp.mk
-.PHONY: lp-synth lp-layout lp-stage
+LP_START_MAKE = $(MAKE) --no-print-directory OUT=$(LP_START_OUT) RTL_FILES="$(LP_UNREPAIRED_RTL_FILES)" \
+    LEVEL_SETTINGS=flow/settings_lp.mk
+LP_REPAIR_MAKE = $(LP_START_MAKE) ECO_OUT=$(LP_OUT) ECO_RTL_FILES="$(LP_RTL_FILES)" ECO_START_SUMS=$(LP_START_SUMS) ECO_START_LABEL="first 1.2" \
+    ECO_PREFIX=repair ECO_PLAN_PATTERNS=1048576
+export ECO_PREFIX
+.PHONY: lp-synth lp-start-layout lp-check-start lp-start-checksums lp-layout lp-stage
 
 lp-synth: $(LP_SRC)/applied
 	$(LP_MAKE) synth
 
-lp-layout: $(LP_SRC)/applied
-	$(LP_MAKE) final gds
+lp-start-layout: $(LP_UNREPAIRED_SRC)/applied
+	$(LP_START_MAKE) final gds
 
-# make lp-stage STAGE=grt stops at a stage, to judge an idea there
-lp-stage: $(LP_SRC)/applied
-	$(LP_MAKE) $(STAGE)
+lp-check-start: $(LP_UNREPAIRED_SRC)/applied
+	$(LP_REPAIR_MAKE) check-start
+
+lp-start-checksums: $(LP_UNREPAIRED_SRC)/applied
+	$(LP_REPAIR_MAKE) start-checksums
+
+lp-layout: $(LP_SRC)/applied $(LP_UNREPAIRED_SRC)/applied
+	$(LP_REPAIR_MAKE) eco
+
+# make lp-stage STAGE=grt stops at a stage of the start, to judge an idea
+# there
+lp-stage: $(LP_UNREPAIRED_SRC)/applied
+	$(LP_START_MAKE) $(STAGE)
 
 # Sign-off runs of release 1.2 that CI makes: the locked bench with
 # coverage and mutants on the 1.2 RTL, and the early check on its
@@ -93,9 +113,9 @@ lp-stage: $(LP_SRC)/applied
 signoff-function-lp: $(LP_SRC)/applied extra-sources
 	signoff run signoff/sts_che_lp.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_sts_che_lp
 
-signoff-early-lp: $(LP_SRC)/applied extra-sources
-	$(LP_MAKE) repair
-	signoff run signoff/sts_che_lp.toml --early $(LP_OUT)/repair.def --out $(SIGNOFF_OUT)/early_sts_che_lp
+signoff-early-lp: $(LP_UNREPAIRED_SRC)/applied extra-sources
+	$(LP_START_MAKE) repair
+	signoff run signoff/sts_che_lp.toml --early $(LP_START_OUT)/repair.def --out $(SIGNOFF_OUT)/early_sts_che_lp
 
 # Our own checks on the 1.2 layout, as on 1.0: clock insertion and skew
 # after the tree and after routing, floorplan and scan targets against the
@@ -105,15 +125,16 @@ signoff-early-lp: $(LP_SRC)/applied extra-sources
 # a copy of the build stays in place.
 .PHONY: lp-check-clock lp-check-floorplan lp-power-sources lp-equivalence lp-scan-shift
 lp-check-clock:
-	for stage in $(CHECK_CLOCK_STAGES); do \
-	    $(OPENROAD) -python flow/check_clock.py $(LP_OUT)/$$stage.def --report $(LP_OUT)/check_clock_$$stage.txt \
-	        > $(LP_OUT)/check_clock_$$stage.log 2>&1; status=$$?; \
-	    grep -E '^(clk|reg_clk|check_clock):' $(LP_OUT)/check_clock_$$stage.log; \
+	for def in $(LP_START_OUT)/cts.def $(LP_OUT)/final.def; do \
+	    report=$${def%.def}; \
+	    $(OPENROAD) -python flow/check_clock.py $$def --report $(LP_OUT)/check_clock_$${report##*/}.txt \
+	        > $(LP_OUT)/check_clock_$${report##*/}.log 2>&1; status=$$?; \
+	    grep -E '^(clk|reg_clk|check_clock):' $(LP_OUT)/check_clock_$${report##*/}.log; \
 	    test $$status -eq 0 || exit 1; \
 	done
 
 lp-check-floorplan:
-	$(OPENROAD) -python flow/check_floorplan.py --floorplan $(LP_OUT)/scan.def --placed $(LP_OUT)/final.def
+	$(OPENROAD) -python flow/check_floorplan.py --floorplan $(LP_START_OUT)/scan.def --placed $(LP_OUT)/final.def
 
 lp-power-sources:
 	python3 flow/power_sources.py $(LP_OUT)/final.def signoff/sts_che.power.toml
@@ -181,7 +202,7 @@ signoff-early-row-lp: $(LP_SRC)/applied extra-sources
 # Sign-off of release 1.2, after 1.0 and 1.1 in make signoff. The views come
 # before the macro's run, whose faults check damages a copy of them.
 .PHONY: signoff-lp signoff-row-lp
-LP_SIGNOFF_STEPS = lp-layout lp-check-clock lp-check-floorplan lp-power-sources lp-equivalence lp-reset-state \
+LP_SIGNOFF_STEPS = lp-start-layout lp-check-start lp-layout lp-check-clock lp-check-floorplan lp-power-sources lp-equivalence lp-reset-state \
     lp-scan-shift bench-lp extra-gates-lp-final lp-views signoff-lp lp-clock-insertion lp-handoff lp-check-handoff lp-check-lef \
     lp-compare-lef lp-row extra-gates-row-lp-final lp-check-row-drc lp-check-row signoff-row-lp
 
