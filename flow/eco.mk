@@ -83,11 +83,11 @@ ECO_LEFS = $(SC_LEF) $(MACRO_LEFS)
 
 ifneq ($(OUT),$(ECO_OUT))
 $(ECO_OUT)/plan.stamp: eco-synth $(OUT)/synth.v $(OUT)/final.v FORCE
-	$(call stamp,$(OUT)/synth.v $(OUT)/final.v $(ECO_OUT)/synth.v flow/eco_plan.py $(ECO_LIBS) $(ECO_LEFS),$(ECO_PLAN_PATTERNS))
+	$(call stamp,$(OUT)/synth.v $(OUT)/final.v $(ECO_OUT)/synth.v flow/eco_plan.py $(ECO_LIBS) $(ECO_LEFS),$(ECO_PLAN_PATTERNS) $(ECO_PREFIX))
 
 $(ECO_OUT)/plan.txt: $(ECO_OUT)/plan.stamp
 	python3 flow/eco_plan.py $(OUT)/synth.v $(ECO_OUT)/synth.v --layout $(OUT)/final.v \
-	    --lib $(ECO_LIBS) --lef $(ECO_LEFS) --plan $@ $(if $(ECO_PLAN_PATTERNS),--patterns $(ECO_PLAN_PATTERNS)) \
+	    --lib $(ECO_LIBS) --lef $(ECO_LEFS) --plan $@ $(if $(ECO_PLAN_PATTERNS),--patterns $(ECO_PLAN_PATTERNS)) $(if $(ECO_PREFIX),--prefix $(ECO_PREFIX)) \
 	    > $(ECO_OUT)/plan.log 2>&1 || { tail -20 $(ECO_OUT)/plan.log; exit 1; }
 	head -1 $(ECO_OUT)/plan.log
 

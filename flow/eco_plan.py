@@ -65,8 +65,6 @@ def read_lef_directions(paths):
     return outputs
 
 
-PREFIX = "eco1_"
-
 Instance = collections.namedtuple("Instance", "name master pins")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\(|\)|;|,|\.|\[\d+(?::\d+)?\]")
@@ -245,7 +243,9 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--patterns", type=int, default=1 << 16)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--prefix", default="eco1", help="start of the names of new cells and nets")
     args = parser.parse_args()
+    PREFIX = args.prefix + "_"
 
     functions, sequential = read_liberty(args.lib)
     outputs_of = read_lef_directions(args.lef)
