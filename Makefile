@@ -511,3 +511,4 @@ include flow/eco.mk
 # Release 1.2, the clock-gated new layout
 include flow/lp.mk
 include flow/extra.mk
+include flow/readout.mk

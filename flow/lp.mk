@@ -203,7 +203,7 @@ signoff-early-row-lp: $(LP_SRC)/applied extra-sources
 # before the macro's run, whose faults check damages a copy of them.
 .PHONY: signoff-lp signoff-row-lp
 LP_SIGNOFF_STEPS = lp-start-layout lp-check-start lp-layout lp-check-clock lp-check-floorplan lp-power-sources lp-equivalence lp-reset-state \
-    lp-scan-shift bench-lp extra-gates-lp-final lp-views signoff-lp lp-clock-insertion lp-handoff lp-check-handoff lp-check-lef \
+    lp-scan-shift bench-lp extra-gates-lp-final readout-bench-unrepaired readout-gates-lp-final lp-views signoff-lp lp-clock-insertion lp-handoff lp-check-handoff lp-check-lef \
     lp-compare-lef lp-row extra-gates-row-lp-final lp-check-row-drc lp-check-row signoff-row-lp
 
 signoff-lp: extra-sources
@@ -218,3 +218,15 @@ signoff-row-lp: extra-sources
 lp-clock-gates:
 	$(OPENROAD) -python flow/clock_gates.py $(LP_OUT)/final.def --report $(LP_OUT)/clock_gates.tsv \
 	    > $(LP_OUT)/clock_gates.log 2>&1; status=$$?; grep '^clock gates:' $(LP_OUT)/clock_gates.log || tail -5 $(LP_OUT)/clock_gates.log; exit $$status
+
+# Pictures of the 1.2 layout: the whole macro, and the SRAMs with the cells
+# that the readout repair added
+.PHONY: lp-picture
+lp-picture: runs/sts_che_lp_final.png runs/sts_che_lp_repair_cells.png
+
+runs/sts_che_lp_final.png: $(LP_OUT)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(LP_OUT)/picture_final.log 2>&1
+
+runs/sts_che_lp_repair_cells.png: $(LP_OUT)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_ONLY='repair_* u_readout.discarded* u_readout.lost_since_start*' \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(LP_OUT)/picture_repair.log 2>&1

@@ -22,6 +22,14 @@ files = ["build/lp_src/tb/sram_rules.sv", "build/extra/lp/sts_che_extra_tb.sv"]
 inc = ["tests/extra"]
 plusargs = ["+test=full_scale_parts", "+test=full_scale_ignored", "+test=loop_gains", "+test=count_saturation"]
 
+# The readout tests around bist_en, in a copy of the release bench that
+# make readout-sources writes
+[[extra_bench]]
+top = "sts_che_readout_tb"
+files = ["build/lp_src/tb/sram_rules.sv", "build/readout/lp/sts_che_readout_tb.sv"]
+inc = ["tests/readout"]
+plusargs = ["+test=bist_held_header", "+test=bist_held_middle", "+test=bist_held_last", "+test=bist_overrun_sweep"]
+
 # Kit SRAMs. They simulate as the kit's behavioural cores inside our own
 # models, which carry the testbench's monitors on every port.
 [[macro]]
