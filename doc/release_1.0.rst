@@ -60,3 +60,17 @@ notes: the IR drop (at the assumed TopMetal2 feed of 75.6 um), the power
 (typical corner, activity without cell delays) and the hand-off SPEF
 (nominal extraction rules at every corner). Metal density is checked at
 neither level, so fill is the chip's.
+
+Known defect
+------------
+
+The readout of this release mishandles the word that BIST leaves on offer.
+When ``bist_en`` rises while the receiver holds a frame's word (its header,
+a middle word or its last word), the macro can start the next frame while
+that word still waits. Taking the held word, or the aborted word after it,
+then ends the new frame in its middle: frames that follow BIST can merge,
+and a later packet can write the slot that is being read. A frame that
+BIST discards before its header is offered also takes the overrun bit with
+it, so a result lost before BIST goes unreported. Without BIST the readout
+is correct. Release 1.2 carries the repair (its release note, section
+Readout repair).

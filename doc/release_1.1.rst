@@ -135,3 +135,12 @@ paths from the copies' netlists. Figures that rest on
 estimates are marked so in the integration notes: the IR drop (assumed
 TopMetal2 feed), the typical-only power and the hand-off SPEF (nominal
 extraction rules at every corner).
+
+Known defect
+------------
+
+Release 1.1 keeps the readout of 1.0 and carries its defect after BIST
+(release note 1.0, section Known defect): a word left on offer when
+``bist_en`` rises can end the next frame, so frames merge and a slot being
+read can be overwritten, and a frame discarded before its header is
+offered takes the overrun bit with it. Release 1.2 carries the repair.

@@ -634,6 +634,15 @@ segment order. The output register holds the offered word until it moves.
 When ``bist_en`` rises during a frame, the word on offer stays until taken,
 then the aborted frame word follows with ``readout_last``.
 
+The word that BIST leaves on offer and the aborted word after it belong to
+the discarded frame. The readout marks them, so that taking them ends no
+frame. A frame that starts after BIST, while such a word still waits at the
+port, streams from its slot as usual, and its slot is freed only by its own
+last word. The header takes the overrun flag when its frame starts, but the
+flag is cleared only when that header enters the output register. A frame
+that BIST discards before its header is offered therefore leaves the flag
+set for the next header. Releases 1.0 and 1.1 follow neither rule.
+
 Clocks and modes
 ----------------
 
@@ -781,9 +790,13 @@ unused. A stopped stage would hold old samples. A copy moved from position
 new position, where 1.1 takes the samples of the cycles just before. Gating
 these stages therefore needs a rule of its own here and a test.
 
-Release 1.2 differs from release 1.1 in no port, register, ID or frame, bit
-for bit and cycle for cycle. ``ID`` stays 0x43484502, because software sees
-no change. The hand-off checksums and the chip's own revision register tell
+Release 1.2 differs from release 1.1 in no port, register or ID, and
+without BIST its frames are those of 1.1, bit for bit and cycle for cycle.
+After ``bist_en`` has risen, 1.2 follows the two readout rules of section
+Readout and 1.1 does not. In 1.1 the word left on offer ended the next
+frame when the receiver took it, so frames merged and a packet could write
+the slot being read, and a frame discarded before its header was offered
+took the overrun bit with it. ``ID`` stays 0x43484502. The hand-off checksums and the chip's own revision register tell
 the two releases apart.
 
 Floorplan
