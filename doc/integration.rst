@@ -588,10 +588,9 @@ flag. The flag clears on the fourth change of the echo. After a register
 port reset the ``reg_clk`` side also waits for its synchronizers to refill
 (two ``reg_clk`` edges) and for the compute side's acknowledge to be low
 before it takes a request. The chip sees none of this except as a later
-``cfg_ack``. The interface description gives up to about 340 ns from the
-end of a compute reset to ``cfg_ack`` for an access that the reset
-interrupted. The specification gives no figure for the first access after
-both resets, which passes the same handshake.
+``cfg_ack``. The interface description (section Register port) bounds the
+first access after both resets, and an access that a compute reset
+interrupted, in cycles of both clocks.
 
 Scan test
 ~~~~~~~~~
