@@ -159,7 +159,7 @@ overflow.
    - else: ``x, y, z = x - (y >>> i), y + (x >>> i), z - a[i]``
 
 3. The phasor angle is ``theta = z``, and ``M = x`` (about 1.6468 times the
-   normalized magnitude, from 6,745 to 19,079). Because the shifts truncate,
+   normalized magnitude, from 6,745 to 19,081). Because the shifts truncate,
    the angle is within 13 LSB of the true one over every normalized input.
 
 The constants are ``a[i] = round(65536 * atan(2^-i) / (2 * pi))``:
@@ -230,14 +230,14 @@ standing for 1 - 2^-9:
 
 1. If bits 15 and 14 of rho differ, ``flip = 1`` and ``z = rho xor 0x8000``,
    else ``flip = 0`` and ``z = rho``. z is read as signed, -0x4000 to 0x3FFF.
-2. ``x = 19860`` (511 * 64 / 1.6468, rounded), ``y = 0``.
+2. ``x = 19860`` (511 * 64 / 1.6467603, rounded), ``y = 0``.
 3. For i = 0 to 15:
 
    - if ``z >= 0``: ``x, y, z = x - (y >>> i), y + (x >>> i), z - a[i]``
    - else: ``x, y, z = x + (y >>> i), y - (x >>> i), z + a[i]``
 
 4. ``cos = rne(x, 6)``, ``sin = rne(y, 6)``, each clamped to -511 to 511,
-   and both negated when flip is 1. They lie within 0.65 LSB of
+   and both negated when flip is 1. They lie within 0.66 LSB of
    ``511 cos(2 pi rho / 65536)`` and ``511 sin(...)`` over every rho.
 
 ``rne(v, s)`` divides v by 2^s and rounds to nearest with ties to even.
