@@ -570,9 +570,8 @@ Step Action
 2    Both resets are released, in either order.
 3    The host may raise ``cfg_req`` from the first ``reg_clk`` cycle after
      ``reg_rst_n`` is released, and holds it until ``cfg_ack`` rises.
-4    Software writes ``CONTROL`` with the row position and enable at 0,
-     then the other configuration registers, then ``CONTROL`` again with
-     the same position and enable at 1 (section Row position).
+4    Software writes the other configuration registers, then ``CONTROL``
+     with the row position and enable at 1 (section Row position).
 5    The copy accepts packet syncs from then on.
 ==== ======================================================================
 
@@ -638,14 +637,12 @@ With P = c in every copy, the front end drives the samples of one chip
 time into all four copies in the same cycle, the cycle in which it drives
 the syncs into copy 0.
 
-The position acts at once and must only be written while enable is 0 and
-no packet is in progress. We write it with enable at 0 first and set
-enable in a second write, because the interface description does not say
-whether a single write may do both. Until software has set it, the field
-is 0 and enable is 0 too, so the copy ignores packet syncs and sends no
-frame. A copy c that is enabled with position 0 takes its samples c cycles
-(4c chips) away from their syncs and gives wrong results, and the
-specification gives the copy no means to notice.
+The position acts at once and must only be written while enable is 0 and no
+packet is in progress. Until software has set it, the field is 0 and enable
+is 0 too, so the copy ignores packet syncs and sends no frame. A copy c
+that is enabled with position 0 takes its samples c cycles (4c chips) away
+from their syncs and gives wrong results, and the specification gives the
+copy no means to notice.
 
 A compute reset alone returns ``CONTROL`` to its reset value with the rest
 of the configuration, so software writes the position and enable again
@@ -660,7 +657,9 @@ The chip can test the six SRAMs of each copy through the ``bist_`` port at
 the west end of the south edge. The port runs on ``clk`` in functional
 mode. ``test_mode`` must be 0, because test mode holds every SRAM enable
 low, and ``rst_n`` must be released, because the port's registers are
-compute flops. The pins stand on a pitch of 1.92 um:
+compute flops. A compute reset during BIST ends it at once, with the
+outcome that the interface description gives (section Requests that meet).
+The pins stand on a pitch of 1.92 um:
 
 ================ ===== ===== ==================
 Pins             Dir   Width x (um)
@@ -745,31 +744,20 @@ cycle, because every SRAM enable is held at 0 from cycle t + 1
 (specification, section BIST). As soon as the registered ``bist_en`` is 1,
 packet control moves to its bist state from any state, and no packet sync
 is accepted, that of the same cycle included. Tracking, the integrity pass
-and the readout stop, and both result slots are discarded. A packet in flight therefore ends without
-a frame, whether it is collecting segments or in its integrity pass. The
-readout receiver sees this:
+and the readout stop, and both result slots are discarded. A packet in
+flight therefore ends without a frame, whether it is collecting segments or
+in its integrity pass. What the readout receiver sees of a frame in
+progress is given in the interface description (section Requests that
+meet). ``STATUS`` bit 2 shows that BIST owns the SRAMs. The pass-through is
+not among the units that BIST stops, so the copies east of one under BIST
+keep receiving their syncs.
 
-================================ ==============================================
-Readout when BIST starts         What the receiver sees
-================================ ==============================================
-idle                             nothing
-streaming a frame                the offered word stays until it is taken,
-                                 then the aborted frame word follows with
-                                 ``readout_last``, then ``readout_valid`` falls
-a frame ready but not started    nothing, the frame is discarded unseen
-================================ ==============================================
-
-The aborted frame word carries the packet number of the frame that it ends
-in bits 31 to 24 and has bit 5 set. Every other bit is 0. ``STATUS`` bit 2
-shows that BIST owns the SRAMs. The pass-through is not among the units
-that BIST stops, so the copies east of one under BIST keep receiving their
-syncs.
-
-When ``bist_en`` falls, packet control returns to idle once the last of
-the four BIST enable registers (q4) is 0, three cycles after the first
-(q1). A packet sync is accepted again from then on if ``CONTROL.enable``
-is 1, with no register write. The next packet does not depend on what BIST
-left in the SRAMs, because every packet starts from an empty combined CIR
+When ``bist_en`` falls, packet control returns to idle once the last of the
+four BIST enable registers (q4) is 0, three cycles after the first (q1).
+Packet syncs are accepted again from the cycle that the interface
+description gives (section SRAM BIST) if ``CONTROL.enable`` is 1, with no
+register write. The next packet does not depend on what BIST left in the
+SRAMs, because every packet starts from an empty combined CIR
 (specification, section Tracking) and both result slots were discarded.
 
 Timing budgets
@@ -799,23 +787,6 @@ slow corner sign-off's worst output of the whole macro is
 ``bist_rdata[51]``, with 1.372 ns of setup slack. The hand-off check gives
 the bist group 1.191 ns of setup and 0.369 ns of hold at the slow corner
 (an estimate, from the unscaled SPEF).
-
-What the specification leaves open
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The specification and the interface description do not say:
-
-- whether the packet that BIST aborts, or the frames that it discards,
-  show in ``COUNTS`` or in the overrun bit of the next frame header,
-- in which cycle, counted at the pins, the first packet sync after
-  ``bist_en`` falls is accepted,
-- what ``bist_rdata`` shows after a read that falls into the quiet window,
-  and what it holds after reset,
-- what the SRAM enables do when ``rst_n`` is asserted during BIST, since
-  the quiet window rests on registers that the compute reset returns to
-  their reset values,
-- which port of a combined SRAM accepts a BIST write, and which bits of
-  ``bist_mask`` count for a combined SRAM.
 
 Scan
 ----

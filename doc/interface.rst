@@ -166,13 +166,19 @@ The BIST inputs are registered at the pins, broadcast to the selected
 SRAM's BIST inputs one cycle later, and the read data is registered at the
 SRAM outputs and again after the select. A read requested in cycle ``t``
 (``bist_men`` and ``bist_ren`` at 1) shows on ``bist_rdata`` in cycle
-``t + 4``, from a register at the port. Bits 63 to 32 read as 0 from a combined SRAM. ``bist_rdata``
-holds its value in cycles with no read. The BIST inputs are ignored while
-``bist_en`` is 0. An access requested in the cycle in which ``bist_en``
-rises, or in either of the two cycles after it, is not performed, because
-the SRAM enables are held low around each change of the SRAMs' BIST enable
-(section BIST in the specification). The last access performed before BIST
-ends is the one requested in the cycle before ``bist_en`` falls.
+``t + 4``, from a register at the port. Bits 63 to 32 read as 0 from a
+combined SRAM. ``bist_rdata`` holds its value in cycles with no read. It
+reads 0 after a compute reset, and a request that is not performed leaves
+it unchanged. A BIST write goes through either port of a combined SRAM
+(``bist_select`` 4 to 7), and bits 31 to 0 of ``bist_mask`` count.
+
+The BIST inputs are ignored while ``bist_en`` is 0. An access requested in
+the cycle in which ``bist_en`` rises, or in either of the two cycles after
+it, is not performed, because the SRAM enables are held low around each
+change of the SRAMs' BIST enable (section BIST in the specification). The
+last access performed before BIST ends is the one requested in the cycle
+before ``bist_en`` falls. When ``bist_en`` falls at the pin in cycle ``t``,
+a packet sync on the ``west_`` pins is accepted again from cycle ``t + 3``.
 
 South edge pin order
 --------------------
@@ -218,21 +224,27 @@ Index Name         Type Fields
 0x04  THRESHOLD_B  RW   [15:0] threshold 3, reset 0
 0x05  LOOP         RW   [3:0] phase gain shift k1, reset 1; [11:8] drift gain
                         shift k2, reset 3
-0x06  STATUS       RO   [0] packet in progress (segments or integrity); [1] integrity pass running;
-                        [2] BIST owns the SRAMs; [3] result slot 0 holds a
-                        frame; [4] result slot 1 holds a frame;
-                        [15:8] next packet number
+0x06  STATUS       RO   [0] packet in progress (segments or integrity);
+                        [1] integrity pass running; [2] BIST owns the SRAMs;
+                        [3] result slot 0 holds a frame (ready or streaming,
+                        not while filling); [4] the same for result slot 1;
+                        [15:8] next packet number. Bits 0 and 2 can both
+                        read 1 in the first cycle of BIST.
 0x07  COUNTS       RW1C [7:0] ignored segment syncs; [15:8] excess segments;
                         [23:16] lost results; [31:24] dropped packets
 0x08  LATENCY      RW1C [7:0] longest segment update; [15:8] last segment
                         update, in ``clk`` cycles
 ===== ============ ==== ======================================================
 
-``CONTROL.enable``, ``SEGMENTS``, the thresholds and the loop gains are
-sampled at each accepted packet sync. A write during a packet changes
-nothing until the next packet. The row position acts at once and must only
-be written while ``enable`` is 0 and no packet is in progress. ``SEGMENTS``
-values of 0 and above 64 mean 64.
+``SEGMENTS``, the thresholds and the loop gains are sampled at each
+accepted packet sync. A write during a packet changes nothing until the
+next packet. ``SEGMENTS`` values of 0 and above 64 mean 64, and
+``SEGMENTS`` reads back the value written.
+
+A packet sync is accepted while ``CONTROL.enable`` is 1. Clearing it lets a
+packet in progress run to its end. The row position acts at once and must
+only be written while ``enable`` is 0 and no packet is in progress. One
+write may set the row position and ``enable`` together.
 
 Each ``COUNTS`` field saturates at 255. Writing ``COUNTS`` clears every
 field whose bits in the write data are not all 0. ``LATENCY`` behaves the
@@ -265,7 +277,8 @@ Word           Contents
                [7] integrity complete (N equals S); [6] overrun, at least one
                result was lost since the previous frame; [5] aborted;
                [4] full scale, pass 2 wrote a combined tap part of 0x7FFF or
-               0x8000 for the packet, clipped or not (0 in release 1.0)
+               0x8000 for the packet, clipped or not (0 in release 1.0).
+               Other bits are 0.
 1 to LAGS      combined tap k = word - 1: [31:16] quadrature, [15:0] in-phase,
                16-bit two's complement
 LAGS+1 and on  segment s = word - LAGS - 1: [31:16] magnitude key of the
@@ -302,10 +315,15 @@ Register write during a packet           Sampled fields take effect at the next 
 BIST against functional access           ``bist_en`` aborts the packet and the integrity
                                          pass, idles tracking and discards both result
                                          slots. The functional side makes no SRAM access
-                                         while ``bist_en`` is 1.
+                                         while ``bist_en`` is 1. A packet that BIST
+                                         aborts and the frames that it discards are not
+                                         counted in ``COUNTS`` and do not set the
+                                         overrun bit.
 ``bist_en`` during a frame               The offered word stays until it is taken. The
                                          next word is the aborted frame word with
                                          ``readout_last``, then ``readout_valid`` falls.
+                                         When the word on offer is the frame's last, the
+                                         frame ends there and no aborted word follows.
                                          A frame waiting to start is discarded unseen.
 Packet sync during segments              The packet is dropped (no frame) and counted;
                                          the sync starts the new packet.
@@ -341,6 +359,19 @@ Compute reset during a packet            The reset clears the flag with the pack
                                          its segment syncs. The first packet after
                                          software sets ``enable`` again is number 0 and
                                          carries only its own flag.
+Compute reset during BIST                Counting from the cycle ``a`` in which
+                                         ``rst_n`` falls at the pin, requests up to
+                                         cycle ``a - 3`` are performed as usual and none
+                                         from cycle ``a`` on. Whether those of cycles
+                                         ``a - 2`` and ``a - 1`` are performed, and what
+                                         the SRAM that they address holds afterwards,
+                                         are free, because the SRAMs' BIST enable falls
+                                         with the reset and not after a quiet window.
+                                         The other SRAMs keep their contents. If
+                                         ``bist_en`` is still 1, BIST starts again as
+                                         for a rise of ``bist_en`` in cycle ``r + 2``,
+                                         where ``rst_n`` rises at the pin in cycle
+                                         ``r``.
 Segment sync inside a segment            Ignored and counted.
 Segment sync after S segments            Ignored and counted.
 Segment and packet sync together         The packet starts and the segment is its first.

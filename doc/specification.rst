@@ -313,8 +313,12 @@ the cycle in which the last pass-2 write is presented to the SRAM, in
 register ``LATENCY``. The testbench prints the largest value of its
 sustained run as ``FIGURE segment_update_cycles N``.
 
-The integrity pass takes exactly ``LAGS/2 + 25`` cycles a segment, 3,649
-cycles from its start to its last write for 64 segments at LAGS = 64.
+The integrity pass takes exactly ``LAGS/2 + 25`` cycles a segment. Segment
+j's result is written ``LAGS + 175 + (j + 1)(LAGS/2 + 25)`` cycles after the
+last accepted segment sync, counted at the pins, and a packet sync on the
+pins in cycle t that stops the pass counts the results written up to cycle
+t + 1. For 64 segments at LAGS = 64 the last result is written 3,887 cycles
+after that segment sync.
 
 Packet control
 --------------
@@ -332,12 +336,12 @@ bist         ``bist_en`` owns the SRAMs
 ============ ==================================================================
 
 A packet sync is accepted when ``CONTROL.enable`` is 1 and the state is not
-bist. It samples enable, S, the thresholds and the loop gains, clears the
-window and the loop, takes the next packet number, and enters collect. In
-collect it first drops the packet in progress (a dropped packet, counted),
-and in integrity it stops the pass and releases its frame as incomplete.
-In both cases tracking and integrity stop at once, so the old packet's
-state never reaches the new one.
+bist. It samples S, the thresholds and the loop gains, clears the window
+and the loop, takes the next packet number, and enters collect. In collect
+it first drops the packet in progress (a dropped packet, counted), and in
+integrity it stops the pass and releases its frame as incomplete. In both
+cases tracking and integrity stop at once, so the old packet's state never
+reaches the new one.
 
 In collect a segment sync is accepted when no segment is running, fewer
 than S segments have been accepted, and the cycle is a slot. Otherwise it is
@@ -359,10 +363,13 @@ readout stop, and both result slots are discarded. When ``bist_en`` falls
 the state returns to idle once q4 is 0, three cycles after q1, when the
 SRAMs' BIST enable has changed back.
 
-Packet syncs are decoded one cycle ahead from the ``west_`` pins, so the
-enable that decides acceptance is the one of the cycle before. A packet
-sync in the cycle in which the last segment's final write is presented
-still finds the packet collecting, so that packet is dropped.
+Syncs are decoded from the ``west_`` pins one cycle ahead of the
+pass-through registers, so a packet sync on the pins in cycle t is accepted
+on the enable of cycle t. A segment sync on the ``west_`` pins in cycle t is
+judged against the state of cycle t + 1. In the bist state it is ignored
+and not counted. Counted at the ``west_`` pins from the packet's last
+accepted segment sync, a packet sync up to LAGS + 172 cycles later drops
+the packet, and one from LAGS + 173 cycles on stops its integrity pass.
 
 Memories
 --------
@@ -428,10 +435,11 @@ the update of its last segment starts: an empty slot if there is one (slot 0
 first), else a ready one, whose frame is then lost and counted, and the
 overrun bit is set in the next frame header. Both slots are ready at once
 only in the cycle before the readout starts one of them, and which of the
-two is then replaced is free. A streaming slot is never
-claimed. The claimed slot is filling until its frame is released, then
-ready. The readout streams ready slots oldest first. A dropped or aborted
-packet returns its filling slot to empty.
+two is then replaced is free. A streaming slot is never claimed. The
+claimed slot is filling until its frame is released, then ready. The
+readout streams ready slots oldest first. A slot streams from the start of
+its frame until the frame's last word has moved at the port. A dropped or
+aborted packet returns its filling slot to empty.
 
 A slot also holds the full-scale flag of its frame. The frame takes the
 packet's flag when it is released, after pass 2 of every segment has run.
@@ -631,8 +639,8 @@ keeps a small prefetch buffer, so that a port B write only delays it. The
 frame words are the header, ``LAGS`` taps in order k = 0, 1, ... (even taps
 from ``u_combined_mem[0]``, odd from ``[1]``), and the N integrity results in
 segment order. The output register holds the offered word until it moves.
-When ``bist_en`` rises during a frame, the word on offer stays until taken,
-then the aborted frame word follows with ``readout_last``.
+How a frame ends when ``bist_en`` rises during it is given in the interface
+description (section Requests that meet).
 
 The word that BIST leaves on offer and the aborted word after it belong to
 the discarded frame. The readout marks them, so that taking them ends no

@@ -525,10 +525,9 @@ under its qualifier. ``readout_data`` has no reset and stays unknown until
 the first word is offered, so it is checked only while ``readout_valid`` is
 1, which never happens in this run. ``cfg_rdata`` is unknown until the first
 read. It is checked while ``cfg_ack`` answers the read and must then equal
-0x43484501. ``bist_rdata`` is reset to 0 in the RTL, but the interface gives
-it no value before the first BIST read, so it is only reported. The log
-counts the unknown bits of all three after the resets, after the idle phase
-and at the end.
+0x43484501. ``bist_rdata`` reads 0 after the compute reset, but this run
+only reports it. The log counts the unknown bits of all three after the
+resets, after the idle phase and at the end.
 
 The RTL assertions stay on, and one that fails ends the run with a
 simulator error. A run passes when the simulator exits with 0, reports no
