@@ -124,8 +124,10 @@ signoff-early-lp: $(LP_UNREPAIRED_SRC)/applied extra-sources
 # read the built files and run no layout stage, so that a fault planted in
 # a copy of the build stays in place.
 .PHONY: lp-check-clock lp-check-floorplan lp-power-sources lp-equivalence lp-scan-shift
+LP_CHECK_CLOCK_DEFS = $(LP_START_OUT)/cts.def $(LP_OUT)/final.def
+
 lp-check-clock:
-	for def in $(LP_START_OUT)/cts.def $(LP_OUT)/final.def; do \
+	for def in $(LP_CHECK_CLOCK_DEFS); do \
 	    report=$${def%.def}; \
 	    $(OPENROAD) -python flow/check_clock.py $$def --report $(LP_OUT)/check_clock_$${report##*/}.txt \
 	        > $(LP_OUT)/check_clock_$${report##*/}.log 2>&1; status=$$?; \

@@ -2,22 +2,22 @@
 # project and its build, as for 1.0. The checks read the built files and
 # run no layout stage.
 
-# Clock insertion and skew, after the tree and after routing. One SRAM
-# clock pin hangs behind two delay cells, about 1.2 ns later than its
-# neighbours, which the skew limit must catch. The 1.2 tree takes that pin
-# 0.39 ns ahead of the latest register, so one cell, as at 1.0, left the
-# skew at 0.583 ns after routing.
+# Clock insertion and skew, after the tree of the first 1.2 layout and
+# after the routed repair. One SRAM clock pin hangs behind two delay cells,
+# about 1.2 ns later than its neighbours, which the skew limit must catch.
+# The 1.2 tree takes that pin 0.39 ns ahead of the latest register, so one
+# cell, as at 1.0, left the skew at 0.583 ns after routing.
 [[fault]]
 name = "late_sram_clock_cts"
-build = "make -f Makefile -f tests/faults/faults.mk OUT=build/sts_che_lp fault-late-sram-clock FAULT_STAGE=cts FAULT_DELAY_CELLS=2"
-command = "make NUM_CORES=4 CHECK_CLOCK_STAGES=cts lp-check-clock"
+build = "make -f Makefile -f tests/faults/faults.mk OUT=build/sts_che_lp_start fault-late-sram-clock FAULT_STAGE=cts FAULT_DELAY_CELLS=2"
+command = "make NUM_CORES=4 LP_CHECK_CLOCK_DEFS=build/sts_che_lp_start/cts.def lp-check-clock"
 says = "check_clock: FAIL clk skew"
-needs = ["build/sts_che_lp/cts.def"]
+needs = ["build/sts_che_lp_start/cts.def"]
 
 [[fault]]
 name = "late_sram_clock_final"
 build = "make -f Makefile -f tests/faults/faults.mk OUT=build/sts_che_lp fault-late-sram-clock FAULT_STAGE=final FAULT_DELAY_CELLS=2"
-command = "make NUM_CORES=4 CHECK_CLOCK_STAGES=final lp-check-clock"
+command = "make NUM_CORES=4 LP_CHECK_CLOCK_DEFS=build/sts_che_lp/final.def lp-check-clock"
 says = "check_clock: FAIL clk skew"
 needs = ["build/sts_che_lp/final.def"]
 
@@ -28,7 +28,7 @@ name = "east_pin_off_its_offset"
 build = "python3 tests/faults/move_pin.py build/sts_che_lp/final.def east_segment_sync"
 command = "make NUM_CORES=4 lp-check-floorplan"
 says = "MISS west_segment_sync and east_segment_sync at the same offset"
-needs = ["build/sts_che_lp/final.def", "build/sts_che_lp/scan.def"]
+needs = ["build/sts_che_lp/final.def", "build/sts_che_lp_start/scan.def"]
 
 # Liberty views. The fast view carries the slow corner's clock-to-output
 # tables.
