@@ -235,7 +235,7 @@ signoff-early-row: $(ROW_OUT)/synth.v
 # Every CI check runs even when an earlier one fails; the last line counts them.
 # Release 1.1's bench, coverage and mutants run in make signoff, not here,
 # to keep CI near 20 minutes; its row's bench and both early checks stay.
-CI_CHECKS = model-check signoff-function signoff-function-row ci-flow signoff-early signoff-early-row \
+CI_CHECKS = model-check readout-proof readout-proof-with-bist signoff-function signoff-function-row ci-flow signoff-early signoff-early-row \
     signoff-function-row-eco signoff-early-eco signoff-early-row-eco \
     signoff-function-lp signoff-early-lp signoff-function-row-lp signoff-early-row-lp
 
@@ -512,3 +512,4 @@ include flow/eco.mk
 include flow/lp.mk
 include flow/extra.mk
 include flow/readout.mk
+include flow/readout_proof.mk

@@ -205,7 +205,7 @@ signoff-early-row-lp: $(LP_SRC)/applied extra-sources
 # before the macro's run, whose faults check damages a copy of them.
 .PHONY: signoff-lp signoff-row-lp
 LP_SIGNOFF_STEPS = lp-start-layout lp-check-start lp-layout lp-check-clock lp-check-floorplan lp-power-sources lp-equivalence lp-reset-state \
-    lp-scan-shift bench-lp extra-gates-lp-final readout-bench-unrepaired readout-gates-lp-final lp-views signoff-lp lp-clock-insertion lp-handoff lp-check-handoff lp-check-lef \
+    lp-scan-shift bench-lp extra-gates-lp-final readout-proof readout-proof-with-bist readout-bench-unrepaired readout-gates-lp-final lp-views signoff-lp lp-clock-insertion lp-handoff lp-check-handoff lp-check-lef \
     lp-compare-lef lp-row extra-gates-row-lp-final lp-check-row-drc lp-check-row signoff-row-lp
 
 signoff-lp: extra-sources
