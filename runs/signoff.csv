@@ -28,19 +28,19 @@ sts_che_eco1,synth_cells,27910
 sts_che_eco1,timed_endpoints,25820
 sts_che_eco1,wire_length_um,2.82004e+06
 sts_che_lp,bench_segment_update_cycles,109
-sts_che_lp,cell_area_um2,641418
+sts_che_lp,cell_area_um2,641810
 sts_che_lp,core_area_um2,2.55404e+06
 sts_che_lp,die_area_um2,2.62294e+06
-sts_che_lp,excepted_endpoints,1454
+sts_che_lp,excepted_endpoints,1458
 sts_che_lp,exceptions,28
-sts_che_lp,hold_slack_ns,0.058314
+sts_che_lp,hold_slack_ns,0.058279
 sts_che_lp,max_delays_ns,54.053
 sts_che_lp,period_ns,8.012
-sts_che_lp,power_mw,26.2863
-sts_che_lp,setup_slack_ns,0.435834
-sts_che_lp,synth_cells,27431
-sts_che_lp,timed_endpoints,25896
-sts_che_lp,wire_length_um,2.85384e+06
+sts_che_lp,power_mw,26.3007
+sts_che_lp,setup_slack_ns,0.435446
+sts_che_lp,synth_cells,27464
+sts_che_lp,timed_endpoints,25908
+sts_che_lp,wire_length_um,2.8566e+06
 sts_che_row,cell_area_um2,0
 sts_che_row,core_area_um2,1.04917e+07
 sts_che_row,die_area_um2,1.04917e+07
