@@ -18,7 +18,11 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set out $::env(OUT)
 set fill_masters $::env(FILL_CELLS)
-set ::prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco1"}]
+# An exported but empty prefix counts as none.
+set ::prefix eco1
+if {[info exists ::env(ECO_PREFIX)] && $::env(ECO_PREFIX) ne ""} {
+    set ::prefix $::env(ECO_PREFIX)
+}
 
 # Start figures
 set start_instances [llength [$block getInsts]]
