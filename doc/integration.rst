@@ -858,13 +858,17 @@ paths agree between views and flat timing within 11.5 ps at every corner
 Release 1.2
 -----------
 
-Release 1.2 has the function of release 1.1, bit for bit and cycle for
-cycle at every port, with its idle register banks behind clock gates
-(specification, Clock gating). It is a new layout, not an ECO. Placement,
-clock trees and routing are new, but the outline, the pins with their order
-and places, the SRAM column and the power grid are those of 1.0, and the
-sign-off run of level ``sts_che_lp`` holds ports, pins, pin order and
-outline to the routed 1.0 layout. ``ID`` still reads 0x43484502, so the chip
+Release 1.2 has the function of release 1.1 with its idle register banks
+behind clock gates (specification, Clock gating), and a readout that keeps
+frames whole after BIST. Without BIST it equals 1.1 bit for bit and cycle
+for cycle at every port. After ``bist_en`` has risen, a word left on offer
+ends no later frame, and a result lost before BIST sets the overrun bit of
+the next header that reaches the port (specification, Readout). The
+layout is a new one with the readout repair made as an ECO on it. Its
+placement, clock trees and routing are not those of 1.0, but the outline,
+the pins with their order and places, the SRAM column and the power grid
+are, and the sign-off run of level ``sts_che_lp`` holds ports, pins, pin
+order and outline to the routed 1.0 layout. ``ID`` still reads 0x43484502, so the chip
 tells 1.2 from 1.1 by the hand-off checksums and its own revision register.
 
 ``make signoff`` builds the 1.2 hand-off set in ``build/handoff_lp/``, with

@@ -779,9 +779,10 @@ are seen only through bit 4.
 Release 1.2
 -----------
 
-Release 1.2 must behave exactly as 1.1 at every port, so its bench is the
-locked 1.1 bench, unchanged, on the 1.2 RTL (``make bench-lp``, twelve runs,
-segment update 109 cycles). The sign-off run of ``sts_che_lp`` runs the same
+Release 1.2 must behave as 1.1 at every port, except for its readout after
+BIST (specification, Readout), so its bench is the locked 1.1 bench,
+unchanged, on the 1.2 RTL (``make bench-lp``, twelve runs, segment update
+109 cycles). The sign-off run of ``sts_che_lp`` runs the same
 twelve runs on the synthesized and the routed netlist, ``bist`` among them,
 which is the run that the read gates and the BIST port gates (design review,
 P2 and P3) must pass. Our own equivalence step proves the routed 1.2 netlist
@@ -857,6 +858,57 @@ count_saturation: register 07 reads ff00ff7d, expected ff00ffff``). The two
 faults of the first RTL copy sit in one copy, so each macro run was not seen
 to fail on a fault of its own alone. The patched copies keep the twelve
 release runs, but they read our cases, so only our runs work in them.
+
+Readout after BIST
+~~~~~~~~~~~~~~~~~~
+
+The readout repair of 1.2 has four runs of its own in another copy of the
+release bench (``tests/readout/sts_che_readout_tb.patch`` and
+``tests/readout/readout_bist_tests.svh``), written from the interface
+description. Every run starts from a compute reset and plays packets of
+hashed samples, S = 2 or 1, LAGS = 64. Each frame is compared word for
+word with the frame of the same packet in a reference run without BIST or
+stalls, and each run checks the frame lengths, ``readout_last``, the packet
+order, header bit 6, the lost results in ``COUNTS`` and the next packet
+number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Checks
+   * - ``bist_held_header``, ``bist_held_middle``, ``bist_held_last``
+     - The receiver holds word 0, 30 or 66 of a frame while ``bist_en`` is
+       1 for four cycles. Four cases each: one or two packets finish before
+       the held word moves, each with and without a stall at word 20 of the
+       next frame while two more packets finish (one or two lost results,
+       bit 6 in the frame that survives).
+   * - ``bist_overrun_sweep``
+     - Packet A's frame is held at word 54, B and C finish and C replaces B,
+       then A's last word moves in cycle r. ``bist_en`` rises at the pin in
+       each cycle from r - 3 to r + 6, for six cycles. One lost result in
+       ``COUNTS``. When C's header reached the port, it carries bit 6 and
+       ends with the aborted word, and packet D's header has bit 6 at 0;
+       otherwise D's header carries it. Up to r, C must never appear.
+
+The sign-off run of ``sts_che_lp`` counts the four runs for coverage and
+mutants (``[[extra_bench]]``), and ``make readout-gates-lp-final`` runs them
+on the routed netlist. ``make readout-bench-unrepaired`` runs them on the
+1.2 RTL without the repair and passes only if every one of them fails
+there, which all four do (a frame of 93 words where 67 were expected, and
+header 03010180 where 030101c0 was expected). While a frame that BIST cut
+is still on offer, the repaired readout already fetches the next frame, so
+the bench's count of SRAM reads for each frame is switched off from the
+BIST pulse until the first frame after it has been taken.
+
+Weaknesses: the reference frames come from the design itself, not from the
+model, so a fault that spoils every frame alike is left to the locked
+bench. The held positions, the stall point and the pulse lengths are
+fixed, no BIST request is made during the pulse, and from r + 1 on the
+sweep accepts either outcome as long as bit 6 reaches the port exactly
+once. The case with one packet behind the held word and no stall passes on
+the unrepaired RTL too.
 
 Mutant survivors of the 1.2 draw
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
