@@ -80,6 +80,14 @@ Release 1.2 at 7c4980d, 1.1 macro (18)                 sign-off  +0.737(4) 0    
 Release 1.2 at 7c4980d, 1.1 row (18)                   sign-off  -0.520    \-       -1.581    0        0     \-
 Release 1.2 at 7c4980d, macro (18)                     sign-off  +0.436    0        +0.058    0        0     1.434
 Release 1.2 at 7c4980d, row (18)                       sign-off  -0.018    \-       -1.222    0        0     \-
+Readout repair, trial 1: new layout (19)               cts       +0.383    0        +0.100    \-       \-    \-
+Readout repair, trial 2: inverters named (19)          route     +0.595    0        +0.087    \-       0     \-
+Readout repair, trial 3: ECO, 65,536 patterns (19)     route     +0.570    0        +0.101    \-       0     \-
+Readout repair, trial 4: ECO, 1,048,576 patterns (19)  route     +0.570    0        +0.101    \-       0     \-
+Readout repair at bb2c112, macro (20)                  sign-off  +0.435    0        +0.058    0        0     1.434
+Readout repair at bb2c112, row (20)                    sign-off  -0.018    \-       -1.222    0        0     \-
+Readout repair, 1.0 macro (20)                         sign-off  +0.798(4) 0        +0.044    0        0     1.438
+Readout repair, 1.0 row (20)                           sign-off  -0.520    \-       -1.580    0        0     \-
 ====================================================== ========= ========= ======== ========= ======== ===== =====
 
 (1) The synthesis estimate of the layout, not a timed placement.
@@ -179,6 +187,20 @@ a fresh clone (1.0 first, then 1.1 and 1.2 side by side within the same
 call, 60 of 60 steps), and the ``--release`` runs of all six levels. Its
 layouts, hand-off sets and figures equal those of run (17). Record Release
 1.2, which now describes this run.
+
+(19) Trials of the readout repair of 1.2, each the layout's own report.
+Trial 1 stopped at our clock check after the tree (insertion 2.825 ns);
+trial 2 ran with a tree setting that was not committed and missed the
+power goal (26.589 mW); trial 3 failed the equivalence step. Record Readout
+repair of release 1.2.
+
+(20) The sign-off runs of the repaired 1.2 levels from a fresh clone of
+``bb2c112`` (``make layout views handoff``, then the steps of 1.2 of ``make
+signoff``) and their ``--release`` runs, and the 1.0 macro and row signed
+off again in a fresh clone of ``bda2274`` on the same machine (its first
+macro run failed lock alone, because the locked limits of the compact
+derivative had not been copied in yet; both runs were made again after
+``31ffce1``). Record Readout repair of release 1.2.
 
 These times on 8 threads are from a full run from a clean build folder up
 to the repaired placement, at the time of the early sign-off check of the
