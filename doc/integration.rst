@@ -879,10 +879,10 @@ with the same TopMetal2 feed. The GDS, netlist, Liberty and SPEF are new.
 
 What the chip sees as new is the clock insertion and the power. The 1.2
 tree is shorter, because fewer flops hang on the free-running leaves. Our
-own check after routing measures a ``clk`` insertion of 1.301 to 1.739 ns
-over 5,726 sinks and a skew of 0.439 ns at the slow corner, against 1.816
+own check after routing measures a ``clk`` insertion of 1.396 to 1.782 ns
+over 5,728 sinks and a skew of 0.386 ns at the slow corner, against 1.816
 to 2.218 ns and 0.402 ns for 1.1. The SRAM clock pins lead the latest
-register by 0.11 to 0.44 ns (0.34 to 0.42 ns in 1.0). Arrivals from
+register by 0.32 to 0.39 ns (0.34 to 0.42 ns in 1.0). Arrivals from
 ``make lp-clock-insertion``, by the rules of section Insertion at each
 corner, on the parasitics of the sign-off run of ``sts_che_lp``:
 
@@ -891,13 +891,13 @@ Corner  Clock       Sinks      Count Earliest Early  Mean   Late   Latest
                                      (ns)     mean   (ns)   mean   (ns)
                                               (ns)          (ns)
 ======= =========== ========== ===== ======== ====== ====== ====== =======
-slow    ``clk``     registers  5,710 1.441    1.503  1.582  1.661  1.868
+slow    ``clk``     registers  5,712 1.441    1.503  1.582  1.661  1.868
 slow    ``clk``     SRAM pins  16    1.329    1.353  1.424  1.495  1.532
 slow    ``reg_clk`` registers  87    0.553    0.575  0.605  0.635  0.643
-typical ``clk``     registers  5,710 0.965    1.008  1.061  1.114  1.282
+typical ``clk``     registers  5,712 0.965    1.008  1.061  1.114  1.282
 typical ``clk``     SRAM pins  16    0.905    0.918  0.966  1.014  1.023
 typical ``reg_clk`` registers  87    0.346    0.366  0.386  0.405  0.416
-fast    ``clk``     registers  5,710 0.688    0.724  0.762  0.800  0.932
+fast    ``clk``     registers  5,712 0.688    0.724  0.762  0.800  0.932
 fast    ``clk``     SRAM pins  16    0.660    0.671  0.706  0.742  0.752
 fast    ``reg_clk`` registers  87    0.231    0.249  0.262  0.275  0.288
 ======= =========== ========== ===== ======== ====== ====== ====== =======
@@ -905,11 +905,12 @@ fast    ``reg_clk`` registers  87    0.231    0.249  0.262  0.275  0.288
 The mean ``clk`` arrival falls by 0.49 ns at the slow corner and by 0.13 ns
 at the fast one, and the ``reg_clk`` mean rises by 0.16 ns, because 73 of its 87
 flops now sit behind gates. A chip that balances its four copies
-against the 1.1 figures must take the new ones. The sinks are 5,710
+against the 1.1 figures must take the new ones. The sinks are 5,712
 registers here against 5,697 in 1.0, because 1.2 adds ten flops that
-register the read strobes of the SRAM read gates, and three came with 1.1.
+register the read strobes of the SRAM read gates and two for the readout
+repair, and three came with 1.1.
 
 Power per copy on the testbench's sustained workload at the typical corner
-falls from 32.31 mW (1.1) to 26.29 mW, 6.0 mW less for each copy and 24 mW
+falls from 32.31 mW (1.1) to 26.30 mW, 6.0 mW less for each copy and 24 mW
 less for the row of four. The split by group and unit is in the power
 reports of ``sts_che_eco1`` and ``sts_che_lp`` in runs/.
