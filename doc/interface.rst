@@ -321,10 +321,12 @@ BIST against functional access           ``bist_en`` aborts the packet and the i
                                          overrun bit.
 ``bist_en`` during a frame               The offered word stays until it is taken. The
                                          next word is the aborted frame word with
-                                         ``readout_last``, then ``readout_valid`` falls.
-                                         When the word on offer is the frame's last, the
-                                         frame ends there and no aborted word follows.
-                                         A frame waiting to start is discarded unseen.
+                                         ``readout_last``, then ``readout_valid`` falls
+                                         unless the header of a frame released after
+                                         BIST follows at once. When the word on offer is
+                                         the frame's last, the frame ends there and no
+                                         aborted word follows. A frame waiting to start
+                                         is discarded unseen.
 Packet sync during segments              The packet is dropped (no frame) and counted;
                                          the sync starts the new packet.
 Packet sync during integrity pass        The pass stops. The frame is released with the
