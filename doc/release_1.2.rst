@@ -52,9 +52,9 @@ the repaired hand-off set from the first 1.2 set only by its checksums.
 The repair is a functional ECO on the routed first 1.2 layout, made by the
 rules of the 1.1 ECO (run record Readout repair of release 1.2). ``make
 lp-start-layout`` builds that layout again from the unrepaired sources, and
-its DEF and GDS must equal ``repair/release_1.2.sha256``. The ECO adds two
-flops and 53 cells, removes 22 dead ones and routes 106 nets again, with no
-router violation. Every other cell and the clock tree stay in place.
+its DEF and GDS must equal ``repair/release_1.2.sha256``. The ECO adds 55
+cells, the two flops among them, removes 22 dead ones and routes 110 nets
+again, with no router violation. Every other cell and the clock tree stay in place.
 
 Power
 -----

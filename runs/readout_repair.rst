@@ -103,10 +103,10 @@ keeps the default count and its plan.
 .. code-block:: text
 
    eco_plan: 11 endpoints changed, 2 registers added, 0 removed, 46 gates in their cones
-   cells added by the plan 53
+   cells added by the plan 55
    cells removed as dead 22
-   fillers that gave way 88
-   nets touched 106
+   fillers that gave way 93
+   nets touched 110
    router violations 0
 
 The 1.1 ECO runs the same scripts with its default prefix and pattern
