@@ -118,16 +118,24 @@ then differed from its release; since ``f23865c`` it equals the released
 Sign-off
 --------
 
-From a fresh clone of ``bb2c112`` with an empty build folder: ``make layout
-views handoff`` for the 1.0 footprint and LEF, then the steps of 1.2 in
-``make signoff``, then the ``--release`` runs of both levels. The routed DEF
-and GDS equal those of the development run of the same commits in another
-clone.
+From a fresh clone of ``bb2c112`` with an empty build folder on 8 layout
+threads: ``make layout views handoff`` for the 1.0 footprint and LEF (23:31
+to 23:36 UTC), then the 27 steps of 1.2 in ``make signoff`` (23:36 to
+00:43, ``27 passed, 0 failed``), then the ``--release`` runs of both
+levels. The routed DEF, GDS and hand-off set equal those of the
+development run of the same commits in another clone, and ``make
+lp-layout`` at ``f23865c`` rebuilds the same DEF and GDS.
 
 .. code-block:: text
 
    SIGNOFF PASS sts_che_lp: 32 passed; not applicable: rebuilt, levels
    SIGNOFF OPEN sts_che_row_lp (not signed off): 30 passed; open: slack, electrical; not applicable: frozen, rebuilt
+   --release:
+   SIGNOFF PASS sts_che_lp: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF FAIL sts_che_row_lp (not signed off): 30 passed; failed: slack, electrical; not applicable: frozen, rebuilt
+
+With ``--release`` the row fails on exactly the eight items of its
+``tool:`` rows, as a release run must with items open.
 
 ================================  =================  =================
 Figure                            first 1.2 layout   repaired
