@@ -18,11 +18,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set out $::env(OUT)
 set fill_masters $::env(FILL_CELLS)
-# An exported but empty prefix counts as none.
-set ::prefix eco1
-if {[info exists ::env(ECO_PREFIX)] && $::env(ECO_PREFIX) ne ""} {
-    set ::prefix $::env(ECO_PREFIX)
-}
+set ::prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco1"}]
 
 # Start figures
 set start_instances [llength [$block getInsts]]

@@ -16,23 +16,21 @@ lp-unrepaired-sources: $(LP_UNREPAIRED_SRC)/applied
 
 # The 1.1 copy with its cases, then the clock gating patches, then the
 # readout repair. A patch that does not apply cleanly stops the build.
-$(LP_UNREPAIRED_SRC)/applied: $(ECO_SRC)/applied $(LP_PATCHES)
-	rm -rf $(LP_UNREPAIRED_SRC)
-	cp -r $(ECO_SRC) $(LP_UNREPAIRED_SRC)
-	rm $(LP_UNREPAIRED_SRC)/applied
-	for patch in $(LP_PATCHES); do \
-	    patch -p1 --quiet --forward --no-backup-if-mismatch -d $(LP_UNREPAIRED_SRC) < $$patch || exit 1; \
+define copy_and_patch
+	rm -rf $(2)
+	cp -r $(1) $(2)
+	rm $(2)/applied
+	for patch in $(3); do \
+	    patch -p1 --quiet --forward --no-backup-if-mismatch -d $(2) < $$patch || exit 1; \
 	done
-	touch $@
+	touch $(2)/applied
+endef
+
+$(LP_UNREPAIRED_SRC)/applied: $(ECO_SRC)/applied $(LP_PATCHES)
+	$(call copy_and_patch,$(ECO_SRC),$(LP_UNREPAIRED_SRC),$(LP_PATCHES))
 
 $(LP_SRC)/applied: $(LP_UNREPAIRED_SRC)/applied $(LP_REPAIR_PATCHES)
-	rm -rf $(LP_SRC)
-	cp -r $(LP_UNREPAIRED_SRC) $(LP_SRC)
-	rm $(LP_SRC)/applied
-	for patch in $(LP_REPAIR_PATCHES); do \
-	    patch -p1 --quiet --forward --no-backup-if-mismatch -d $(LP_SRC) < $$patch || exit 1; \
-	done
-	touch $@
+	$(call copy_and_patch,$(LP_UNREPAIRED_SRC),$(LP_SRC),$(LP_REPAIR_PATCHES))
 
 # The locked 1.1 testbench, unchanged, on the 1.2 RTL
 LP_BENCH_OUT = build/bench_lp
@@ -83,7 +81,6 @@ LP_START_MAKE = $(MAKE) --no-print-directory OUT=$(LP_START_OUT) RTL_FILES="$(LP
     LEVEL_SETTINGS=flow/settings_lp.mk
 LP_REPAIR_MAKE = $(LP_START_MAKE) ECO_OUT=$(LP_OUT) ECO_RTL_FILES="$(LP_RTL_FILES)" ECO_START_SUMS=$(LP_START_SUMS) ECO_START_LABEL="first 1.2" \
     ECO_PREFIX=repair ECO_PLAN_PATTERNS=1048576
-export ECO_PREFIX
 .PHONY: lp-synth lp-start-layout lp-check-start lp-start-checksums lp-layout lp-stage
 
 lp-synth: $(LP_SRC)/applied
