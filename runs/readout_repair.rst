@@ -112,8 +112,10 @@ keeps the default count and its plan.
 The 1.1 ECO runs the same scripts with its default prefix and pattern
 count. A first version of the prefix change named its fanout copies
 ``_copy_*`` when make exported an empty prefix, and the rebuilt 1.1 GDS
-then differed from its release; since ``f23865c`` it equals the released
-1.1 GDS (``7f3b9a25...``) again.
+then differed from its release. The cause was an ``export`` of the
+prefix in the 1.2 make include, which handed every make an empty one;
+``205a84f`` removes it, and the 1.1 ECO equals the released 1.1 GDS
+(``7f3b9a25...``) again.
 
 Sign-off
 --------
@@ -124,7 +126,8 @@ to 23:36 UTC), then the 27 steps of 1.2 in ``make signoff`` (23:36 to
 00:43, ``27 passed, 0 failed``), then the ``--release`` runs of both
 levels. The routed DEF, GDS and hand-off set equal those of the
 development run of the same commits in another clone, and ``make
-lp-layout`` at ``f23865c`` rebuilds the same DEF and GDS.
+lp-layout`` at ``f23865c`` and again at ``205a84f`` rebuilds the same DEF
+and GDS.
 
 .. code-block:: text
 

@@ -57,10 +57,11 @@ The figures are those of release 1.2 with its readout repair, from the
 sign-off run of the repair: a fresh clone of commit `bb2c112` with an empty
 build folder, `make layout views handoff` for the 1.0 footprint, then the
 steps of 1.2 in `make signoff`, then the `--release` runs of both 1.2
-levels (run record Readout repair of release 1.2). The one later commit
-that touches a build input, `f23865c`, changes only the name prefix that
-the 1.1 ECO gives its cells; the 1.2 layout rebuilt at it is the same byte
-for byte. Release 1.1's figures are in its release note, and 1.0's in the
+levels (run record Readout repair of release 1.2). The later commits that
+touch a build input, `f23865c` and `205a84f`, change only how the ECO
+scripts name new cells and how make copies the 1.2 sources; the 1.2
+layout rebuilt at `205a84f` is the same byte for byte, and so is the 1.1
+ECO's GDS. Release 1.1's figures are in its release note, and 1.0's in the
 run record Release 1.0.
 
 | Target | Limit | Measured, 1.2 | Source |
