@@ -121,7 +121,7 @@ the patch in `repair/`, the ECO on the first 1.2 layout with its checks, the
 readout runs at RTL and gate level with their check on the unrepaired RTL,
 the readout proof with BIST idle, and sign-off of both 1.2 levels with the
 hand-off set, its checksums and the row check. CI (`.ci/run` from a fresh
-clone with an empty HOME) passed its 15 checks in 865 s at `f23865c` on
+clone with an empty HOME) passed its 15 checks in 840 s at `205a84f` on
 this machine, the readout proofs included.
 
 Open:
