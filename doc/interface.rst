@@ -122,18 +122,23 @@ An access runs as a four-phase handshake on ``reg_clk``:
 4. The macro lowers ``cfg_ack``. The host may raise ``cfg_req`` again in the
    cycle after it sees ``cfg_ack`` low.
 
-An access takes at most 4 ``reg_clk`` cycles and 4 ``clk`` cycles from
-``cfg_req`` to ``cfg_ack`` (136 ns at the nominal clocks). ``cfg_ack`` never
-rises for an access that the compute side has not performed, and an access
-is performed exactly once whatever reset of one domain alone happens during
-it (section Resets in the specification).
+Apart from the first access after a reset, an access takes at most 4
+``reg_clk`` cycles and 4 ``clk`` cycles from ``cfg_req`` to ``cfg_ack``
+(136 ns at the nominal clocks). ``cfg_ack`` never rises for an access that
+the compute side has not performed, and an access is performed exactly once
+whatever reset of one domain alone happens during it (section Resets in the
+specification).
 
-After a compute reset, the retried access raises ``cfg_ack`` at most 13
-``reg_clk`` cycles and 7 ``clk`` cycles after ``rst_n`` is released at the
-pin (395 ns). The first access after both resets, raised in the first
-``reg_clk`` cycle after ``reg_rst_n`` is released, raises it at most 12
-``reg_clk`` cycles and 7 ``clk`` cycles after the later of the two releases
-(369 ns). Most of this time goes to the compute side's reset flag, which
+After a compute reset, the retried access, and an access raised in the
+first ``reg_clk`` cycle after ``rst_n`` is released, raise ``cfg_ack`` at
+most 13 ``reg_clk`` cycles and 7 ``clk`` cycles after ``rst_n`` is released
+at the pin (395 ns). After ``reg_rst_n`` alone, an access raised in the
+first ``reg_clk`` cycle after its release raises ``cfg_ack`` at most 9
+``reg_clk`` cycles and 4 ``clk`` cycles after that release (266 ns). The
+first access after both resets, raised in the first ``reg_clk`` cycle after
+``reg_rst_n`` is released, raises it at most 12 ``reg_clk`` cycles and 7
+``clk`` cycles after the later of the two releases (369 ns). Where the
+compute side was reset, most of this time goes to its reset flag, which
 clears on the fourth change of the ``reg_clk`` side's echo (section Resets
 in the specification).
 
