@@ -588,8 +588,7 @@ port reset the ``reg_clk`` side also waits for its synchronizers to refill
 (two ``reg_clk`` edges) and for the compute side's acknowledge to be low
 before it takes a request. The chip sees none of this except as a later
 ``cfg_ack``. The interface description (section Register port) bounds the
-first access after each kind of reset, and an access that a compute reset
-interrupted, in cycles of both clocks.
+accesses around each kind of reset in cycles of both clocks.
 
 Scan test
 ~~~~~~~~~

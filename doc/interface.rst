@@ -122,22 +122,22 @@ An access runs as a four-phase handshake on ``reg_clk``:
 4. The macro lowers ``cfg_ack``. The host may raise ``cfg_req`` again in the
    cycle after it sees ``cfg_ack`` low.
 
-Apart from the first access after a reset, an access takes at most 4
-``reg_clk`` cycles and 4 ``clk`` cycles from ``cfg_req`` to ``cfg_ack``
-(136 ns at the nominal clocks). ``cfg_ack`` never rises for an access that
-the compute side has not performed, and an access is performed exactly once
-whatever reset of one domain alone happens during it (section Resets in the
-specification).
+Apart from the accesses around a reset bounded below, an access takes at
+most 4 ``reg_clk`` cycles and 4 ``clk`` cycles from ``cfg_req`` to
+``cfg_ack`` (136 ns at the nominal clocks). ``cfg_ack`` never rises for an
+access that the compute side has not performed, and an access is performed
+exactly once whatever reset of one domain alone happens during it (section
+Resets in the specification).
 
-After a compute reset, the retried access, and an access raised in the
-first ``reg_clk`` cycle after ``rst_n`` is released, raise ``cfg_ack`` at
-most 13 ``reg_clk`` cycles and 7 ``clk`` cycles after ``rst_n`` is released
-at the pin (395 ns). After ``reg_rst_n`` alone, an access raised in the
-first ``reg_clk`` cycle after its release raises ``cfg_ack`` at most 9
-``reg_clk`` cycles and 4 ``clk`` cycles after that release (266 ns). The
-first access after both resets, raised in the first ``reg_clk`` cycle after
-``reg_rst_n`` is released, raises it at most 12 ``reg_clk`` cycles and 7
-``clk`` cycles after the later of the two releases (369 ns). Where the
+An access in flight or raised while ``rst_n`` is asserted, and the first
+access raised after ``rst_n`` is released, raise ``cfg_ack`` at most 13
+``reg_clk`` cycles and 7 ``clk`` cycles (395 ns) after the release at the
+pin or after their own ``cfg_req``, whichever is later. After ``reg_rst_n``
+alone, the first access raised after the release raises ``cfg_ack`` at most
+9 ``reg_clk`` cycles and 4 ``clk`` cycles (266 ns) after the release or
+after its ``cfg_req``, whichever is later. After both resets, the first
+access raises it at most 12 ``reg_clk`` cycles and 7 ``clk`` cycles
+(369 ns) after the later of the two releases and its ``cfg_req``. Where the
 compute side was reset, most of this time goes to its reset flag, which
 clears on the fourth change of the ``reg_clk`` side's echo (section Resets
 in the specification).
