@@ -121,7 +121,7 @@ the patch in `repair/`, the ECO on the first 1.2 layout with its checks, the
 readout runs at RTL and gate level with their check on the unrepaired RTL,
 the readout proof with BIST idle, and sign-off of both 1.2 levels with the
 hand-off set, its checksums and the row check. CI (`.ci/run` from a fresh
-clone with an empty HOME) passed its 15 checks in 838 s at `939230b` on
+clone with an empty HOME) passed its 15 checks in 903 s at `7f0a7dd` on
 this machine, the readout proofs included.
 
 Open:
@@ -139,7 +139,7 @@ Open:
   and the macro's own electrical check finds one behind every pin. These
   rows were tried again with the present command (1.6d) in the sign-off run
   of the readout repair, and the 1.2 row's slack and electrical checks once
-  more at `939230b`; they read the same.
+  more at `939230b` and at `7f0a7dd`; they read the same.
 - The 1.2 RTL is not proved equal to the 1.1 RTL (`make
   lp-rtl-equivalence`). The check finds a real difference at the SRAMs' BIST
   address pins while BIST is off, where 1.2 holds the last value and 1.1
