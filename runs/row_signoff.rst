@@ -123,3 +123,26 @@ drc                       stops                      pass (copies black boxes)
 lvs                       stops                      pass (copies black boxes)
 seams and edges, kit deck never run                  0 violations, 7 strips
 ========================= ========================== ==========================
+
+Tried again with signoff 1.6d
+-----------------------------
+
+The 1.2 row's ``slack`` and ``electrical`` checks were run alone with
+signoff 1.6d, by ``signoff run signoff/sts_che_row_lp.toml --only
+slack,electrical``, at ``939230b`` and again at ``7f0a7dd``, on the layout
+and views of the sign-off run of the readout repair. Both runs printed the
+same lines but for their folders and times. The second, in excerpt::
+
+   OPEN  slack        29 of 36 items passed, 3 s
+       fail output_setup/func/slow_1p08V_125C: -0.018432 ns (at least 0),
+            u_copy_0/bist_rdata[38] to bist_rdata_0[38]; 8 of 560 endpoints miss
+       fail hold/func/slow_1p08V_125C: -1.2227 ns (at least 0),
+            scan_in_0[4] to u_copy_0/scan_in[4]; 976 of 988 endpoints miss
+       fail hold/func/fast_1p32V_m40C: -0.69587 ns (at least 0),
+            scan_in_0[4] to u_copy_0/scan_in[4]; 976 of 988 endpoints miss
+   OPEN  electrical   18 of 19 items passed, 3 s
+       fail port_buffers: 1544 ports meet logic with no buffer or pad between
+   SIGNOFF PARTIAL sts_che_row_lp (not signed off): 0 passed; open: slack, electrical
+
+The shift mode and the typical corner miss on the same paths. The three
+``tool:`` rows of the 1.2 row stay in ``signoff/pending``.

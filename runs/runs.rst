@@ -88,6 +88,7 @@ Readout repair at bb2c112, macro (20)                  sign-off  +0.435    0    
 Readout repair at bb2c112, row (20)                    sign-off  -0.018    \-       -1.222    0        0     \-
 Readout repair, 1.0 macro (20)                         sign-off  +0.798(4) 0        +0.044    0        0     1.438
 Readout repair, 1.0 row (20)                           sign-off  -0.520    \-       -1.580    0        0     \-
+1.2 row, slack and electrical again (21)               sign-off  -0.018    \-       -1.222    \-       \-    \-
 ====================================================== ========= ========= ======== ========= ======== ===== =====
 
 (1) The synthesis estimate of the layout, not a timed placement.
@@ -201,6 +202,12 @@ off again in a fresh clone of ``bda2274`` on the same machine (its first
 macro run failed lock alone, because the locked limits of the compact
 derivative had not been copied in yet; both runs were made again after
 ``31ffce1``). Record Readout repair of release 1.2.
+
+(21) The 1.2 row's ``slack`` and ``electrical`` checks alone, run again
+with signoff 1.6d at ``939230b`` and at ``7f0a7dd`` on the layout and
+views of run (20), to try the ``tool:`` rows again. Both runs read SIGNOFF
+PARTIAL with the same items open and the same figures. Record Row sign-off
+with routed joints, section Tried again with signoff 1.6d.
 
 These times on 8 threads are from a full run from a clean build folder up
 to the repaired placement, at the time of the early sign-off check of the
